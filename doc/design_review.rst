@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, and reviewed again later by working concrete cases through it.
 Each row gives the failing case, its severity, the fix and the test or run that covers it.
-Rows R1 to R8 come from the first review, rows S1 to S5 from the second, and rows D1 onwards from faults found while the specification was written.
+Rows R1 to R8 come from the first review, rows S1 to S5 from the second, rows D1 and D2 from faults found while the specification was written, and rows F1 onwards from the first sign-off runs of the routed top (run P5), whose fixes changed the RTL before its freeze.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +89,18 @@ Rows R1 to R8 come from the first review, rows S1 to S5 from the second, and row
      - low
      - None in the design, since the code carries two steps per interval. The specification states the condition (minimum pulse width of 32 or more) under which every edge moves by exactly the delay.
      - ``model/test_model.py`` prints the counterexample
+   * - F1
+     - The synchronous core reset's first flop fed the four register copies that fan the reset out, so sign-off's crossing check found a synchronizer whose first stage drives more than one flop.
+     - high
+     - The synchronizer keeps two stages of its own, and the four copies follow its second stage, so the synchronous form clears its registers at the fourth ``clk`` edge of a reset (specification, Core reset).
+     - sign-off ``crossings`` at the top; bench runs ``resets`` and ``random_resets``
+   * - F2
+     - The 32 delay and apodization registers were one unpacked array each. Synthesis merged each into two 192-bit words, whose bits no longer carry their channel in their names, and sign-off could not pair 155 of the top's registers with the RTL.
+     - medium
+     - Each channel's registers stand in their own generate block.
+     - sign-off ``rtl`` at the top
+   * - F3
+     - A read of a DELAY or APOD register decoded the channel, selected one of 16 words spread over half the die and registered the result in one cycle. After routing the path missed setup by 1.39 ns at the slow corner in sign-off.
+     - high
+     - The read uses the registered channel selects of the write path, and the answer comes one core cycle later for these registers. The interface description promises no wait-state count (Tethys-TXPWM interface, Normal operation).
+     - bench run ``apb`` (reads of every channel register); sign-off ``slack`` at the top

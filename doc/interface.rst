@@ -164,7 +164,7 @@ STATUS.busy reads 1 from the cycle after the strobe is accepted until the last c
 Each channel then sends one code every four core cycles, and the zero code before and after its firing.
 The timing of each code is given in the specification (Sequencer and timing of the output).
 
-A transfer takes at least two ``pclk`` cycles of wait state, because every access, register reads included, passes the clock crossing.
+A transfer takes at least two ``pclk`` cycles of wait state, because every access, register reads included, passes the clock crossing. A read of a DELAY or APOD register takes one core cycle more than other register reads.
 PRDATA and PSLVERR keep the values of the last completed transfer until the next transfer completes, and both are 0 after ``preset_n``.
 PRDATA is 0 for a write and for a refused transfer.
 
@@ -213,7 +213,7 @@ Where requests meet
    * - ``preset_n`` low
      - PREADY is 0, no transfer is accepted; a firing runs on
    * - ``rst_n`` low
-     - ``tx_code`` is 0 at once; busy and every register read 0 from the third ``clk`` edge of the reset on; the tables keep their contents
+     - ``tx_code`` is 0 at once; busy and every register read 0 from the fourth ``clk`` edge of the reset on; the tables keep their contents
    * - access in the first cycle after a reset ends
      - accepted as soon as both sides see each other out of reset and the handshake idle; the transfer waits (PREADY low) until then, or ends with PSLVERR while the core is still seen in reset
 

@@ -68,16 +68,12 @@ module txpwm_regfile
   logic [MINPW_BITS-1:0]      min_pulse_q;
   logic [LANE_BITS-1:0]       rbsel_q;
   logic [LANES-1:0]           rbsel_lane_q;
-  logic [DELAY_BITS-1:0]      delay_q [CHANNELS];
-  logic [APOD_BITS-1:0]       apod_q [CHANNELS];
   logic [3:1]                 read_pipe_q;
+  logic                       channel_read_start;
+  logic                       channel_read_q;
   logic                       read_carrier_q;
   logic [31:0]                register_rdata;
   logic [31:0]                table_rdata;
-  logic [DELAY_BITS-1:0]      delay_half [HALVES];
-  logic [APOD_BITS-1:0]       apod_half [HALVES];
-  logic [DELAY_BITS-1:0]      delay_half_q [HALVES];
-  logic [APOD_BITS-1:0]       apod_half_q [HALVES];
   logic [DELAY_BITS-1:0]      delay_read;
   logic [APOD_BITS-1:0]       apod_read;
   logic [SAMPLE_BITS-1:0]     wave_read;
@@ -182,61 +178,74 @@ module txpwm_regfile
     assign step[tile*STEP_BITS +: STEP_BITS] = step_q;
   end
 
-  // Channel delays and apodizations
+  // Channel delays and apodizations. Each channel's registers stand in its own generate block, since an
+  // unpacked array of them was merged by synthesis into two 192-bit words whose bits no longer carry the
+  // channel in their names.
   for (genvar index = 0; index < CHANNELS; index++) begin : g_channel
+    logic [DELAY_BITS-1:0] delay_q;
+    logic [APOD_BITS-1:0]  apod_q;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        delay_q[index] <= '0;
-        apod_q[index] <= '0;
+        delay_q <= '0;
+        apod_q <= '0;
       end else begin
         if (config_write & delay_select_q[index]) begin
-          delay_q[index] <= delay_data_q;
+          delay_q <= delay_data_q;
         end
         if (config_write & apod_select_q[index]) begin
-          apod_q[index] <= apod_data_q;
+          apod_q <= apod_data_q;
         end
       end
     end
 
-    assign delay[index*DELAY_BITS +: DELAY_BITS] = delay_q[index];
-    assign apod[index*APOD_BITS +: APOD_BITS] = apod_q[index];
+    assign delay[index*DELAY_BITS +: DELAY_BITS] = delay_q;
+    assign apod[index*APOD_BITS +: APOD_BITS] = apod_q;
   end
 
-  // Read the channel registers in two halves in the cycle before the answer, each half registered beside its
-  // lanes, because the registers stand above their lanes across the whole block. Each bit is an OR over the
-  // half's channels, written as a reduction so that it maps as a tree.
+  // Read the channel registers in two halves, each half registered beside its lanes, because the registers stand
+  // above their lanes across the whole block. The registered channel selects of the write path pick the word,
+  // so the read takes a cycle more than other register reads and the answer waits for it. Each bit is an OR over
+  // the half's channels, written as a reduction so that it maps as a tree.
   for (genvar half = 0; half < HALVES; half++) begin : g_half
-    logic [HALF_CHANNELS-1:0] select;
     logic [HALF_CHANNELS-1:0] delay_column [DELAY_BITS];
     logic [HALF_CHANNELS-1:0] apod_column [APOD_BITS];
+    logic [HALF_CHANNELS-1:0] delay_select;
+    logic [HALF_CHANNELS-1:0] apod_select;
+    logic [DELAY_BITS-1:0]    delay_half;
+    logic [APOD_BITS-1:0]     apod_half;
+    logic [DELAY_BITS-1:0]    delay_half_q;
+    logic [APOD_BITS-1:0]     apod_half_q;
+
+    assign delay_select = delay_select_q[half*HALF_CHANNELS +: HALF_CHANNELS];
+    assign apod_select = apod_select_q[half*HALF_CHANNELS +: HALF_CHANNELS];
 
     always_comb begin
       for (int offset = 0; offset < HALF_CHANNELS; offset++) begin
-        select[offset] = channel == CHANNEL_BITS'(half * HALF_CHANNELS + offset);
         for (int bit_index = 0; bit_index < DELAY_BITS; bit_index++) begin
-          delay_column[bit_index][offset] = delay_q[half * HALF_CHANNELS + offset][bit_index];
+          delay_column[bit_index][offset] = delay[(half * HALF_CHANNELS + offset) * DELAY_BITS + bit_index];
         end
         for (int bit_index = 0; bit_index < APOD_BITS; bit_index++) begin
-          apod_column[bit_index][offset] = apod_q[half * HALF_CHANNELS + offset][bit_index];
+          apod_column[bit_index][offset] = apod[(half * HALF_CHANNELS + offset) * APOD_BITS + bit_index];
         end
       end
       for (int bit_index = 0; bit_index < DELAY_BITS; bit_index++) begin
-        delay_half[half][bit_index] = |(delay_column[bit_index] & select);
+        delay_half[bit_index] = |(delay_column[bit_index] & delay_select);
       end
       for (int bit_index = 0; bit_index < APOD_BITS; bit_index++) begin
-        apod_half[half][bit_index] = |(apod_column[bit_index] & select);
+        apod_half[bit_index] = |(apod_column[bit_index] & apod_select);
       end
+    end
+
+    always_ff @(posedge clk) begin
+      delay_half_q <= delay_half;
+      apod_half_q <= apod_half;
     end
   end
 
-  always_ff @(posedge clk) begin
-    delay_half_q <= delay_half;
-    apod_half_q <= apod_half;
-  end
-
   // one half matches the channel
-  assign delay_read = delay_half_q[0] | delay_half_q[1];
-  assign apod_read = apod_half_q[0] | apod_half_q[1];
+  assign delay_read = g_half[0].delay_half_q | g_half[1].delay_half_q;
+  assign apod_read = g_half[0].apod_half_q | g_half[1].apod_half_q;
 
   always_comb begin
     register_rdata = '0;
@@ -311,12 +320,17 @@ module txpwm_regfile
 
   assign table_rdata = read_carrier_q ? 32'(carrier_read) : 32'(wave_read);
 
-  // Register the answer a cycle after the commit, or after the table word reaches the data register
+  // Register the answer a cycle after the commit, a cycle later for a channel register read, or after the table
+  // word reaches the data register
+  assign channel_read_start = perform_read & (hit_delay_q | hit_apod_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response <= 1'b0;
+      channel_read_q <= 1'b0;
     end else begin
-      response <= (pending_q & ~table_read_start) | read_pipe_q[3];
+      response <= (pending_q & ~table_read_start & ~channel_read_start) | channel_read_q | read_pipe_q[3];
+      channel_read_q <= channel_read_start;
     end
   end
 
@@ -324,7 +338,7 @@ module txpwm_regfile
     response_error <= pending_q & error;
     if (read_pipe_q[3]) begin
       response_rdata <= table_rdata;
-    end else if (perform_read) begin
+    end else if (channel_read_q | (perform_read & ~channel_read_start)) begin
       response_rdata <= register_rdata;
     end else begin
       response_rdata <= '0;
