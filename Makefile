@@ -86,13 +86,16 @@ $(TILE)/4_grt.odb: $(TILE)/3_dpl.odb flow/common/global_route.tcl flow/common/co
 	$(call openroad_stage,txpwm_tile,flow/common/global_route.tcl)
 
 # Tile views, one corner a session, from an SDC without driving cells: write_timing_model would count the
-# clock port's driver into every arc
+# clock port's driver into every arc. They come from the routed tile; CI's early check of the top takes them
+# from the placed tile (TILE_VIEW_SOURCE=3_dpl), whose outline and pins are the same.
+TILE_VIEW_SOURCE ?= 6_final
 $(TILE)/abstract/model.sdc: constraints/txpwm_tile_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TILE)/abstract/txpwm_tile_%.lib: $(TILE)/3_dpl.odb $(TILE)/abstract/model.sdc flow/txpwm_tile/abstract.tcl $(COMMON)
-	$(call openroad_stage,txpwm_tile,flow/txpwm_tile/abstract.tcl,CORNER=$* SDC_FILE=$(TILE)/abstract/model.sdc)
+$(TILE)/abstract/txpwm_tile_%.lib: $(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE)/abstract/model.sdc flow/common/abstract.tcl $(COMMON)
+	$(call openroad_stage,txpwm_tile,flow/common/abstract.tcl,CORNER=$* SDC_FILE=$(TILE)/abstract/model.sdc \
+	  VIEW_SOURCE=$(TILE_VIEW_SOURCE))
 
 $(TILE)/abstract/txpwm_tile.lef: $(TILE)/abstract/txpwm_tile_slow.lib
 
@@ -109,30 +112,40 @@ tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds
 $(TILE)/4_cts.odb: $(TILE)/3_dpl.odb flow/txpwm_tile/cts.tcl $(CLOCKED)
 	$(call openroad_stage,txpwm_tile,flow/txpwm_tile/cts.tcl)
 
-$(TILE)/5_grt.odb: $(TILE)/4_cts.odb flow/txpwm_tile/global_route.tcl flow/common/congestion.tcl $(CLOCKED)
-	$(call openroad_stage,txpwm_tile,flow/txpwm_tile/global_route.tcl)
+$(TILE)/5_grt.odb: $(TILE)/4_cts.odb flow/common/route.tcl flow/common/congestion.tcl $(CLOCKED)
+	$(call openroad_stage,txpwm_tile,flow/common/route.tcl)
 
-$(TILE)/5_drt.odb: $(TILE)/5_grt.odb flow/txpwm_tile/detail_route.tcl $(CLOCKED)
-	$(call openroad_stage,txpwm_tile,flow/txpwm_tile/detail_route.tcl)
+$(TILE)/5_drt.odb: $(TILE)/5_grt.odb flow/common/detail_route.tcl $(CLOCKED)
+	$(call openroad_stage,txpwm_tile,flow/common/detail_route.tcl,ROUTE_SOURCE=5_grt ROUTE_TARGET=5_drt)
 
-$(TILE)/6_final.odb: $(TILE)/5_drt.odb flow/txpwm_tile/final.tcl $(CLOCKED)
-	$(call openroad_stage,txpwm_tile,flow/txpwm_tile/final.tcl)
+$(TILE)/6_final.odb: $(TILE)/5_drt.odb flow/common/final.tcl $(CLOCKED)
+	$(call openroad_stage,txpwm_tile,flow/common/final.tcl,ROUTED_STAGE=5_drt)
 
 $(TILE)/6_final.def: $(TILE)/6_final.odb
 
 # Stream out with KLayout as the stock flow does. The technology file names its LEFs from the DEF's folder,
 # so it is written there; from elsewhere the GDS loses its vias with only a warning.
-$(TILE)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --reference-dir $(abspath $(TILE)) --map-files $(PLATFORM_DIR)/sg13g2.map
+# $(1) level folder, $(2) further LEFs
+define klayout_tech
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(2) \
+	  --reference-dir $(abspath $(1)) --map-files $(PLATFORM_DIR)/sg13g2.map
+endef
+
+# $(1) level, $(2) GDS files merged in, $(3) LEF cells that may stay empty
+define stream_out
+	start=$$(date +%s); \
+	GDS_ALLOW_EMPTY="$(3)" klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def -rd in_files="$(2)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/6_gds.log && \
+	echo "FIGURE 6_gds run time: $$(( $$(date +%s) - start )) s" | tee -a build/$(1)/logs/6_gds.log
+endef
+
+$(TILE)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(call klayout_tech,$(TILE))
 
 $(TILE)/6_final.gds: $(TILE)/6_final.def $(TILE)/klayout.lyt $(KIT_GDS)
-	start=$$(date +%s); \
-	klayout -zz -rd design_name=txpwm_tile -rd in_def=$(TILE)/6_final.def -rd in_files=$(KIT_GDS) \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/logs/6_gds.log && \
-	echo "FIGURE 6_gds run time: $$(( $$(date +%s) - start )) s" | tee -a $(TILE)/logs/6_gds.log
+	$(call stream_out,txpwm_tile,$(KIT_GDS))
 
 # Top
 TOP := build/txpwm
@@ -183,6 +196,77 @@ $(TOP)/3_dpl.odb: $(TOP)/3_stitch.odb flow/common/detail_place.tcl $(COMMON)
 
 $(TOP)/4_grt.odb: $(TOP)/3_dpl.odb flow/common/global_route.tcl flow/common/congestion.tcl $(COMMON)
 	$(call openroad_stage,txpwm,flow/common/global_route.tcl)
+
+# Top clock tree, routing and layout
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAME := RM_IHPSG13_1P_256x16_c2_bm_bist
+TOP_CLOCKED := $(COMMON) flow/common/corners.tcl constraints/txpwm_func.sdc $(TILE_VIEWS)
+
+.PHONY: top-cts top-route top-eco top-final
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_drt.odb
+top-eco: $(TOP)/5_eco.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+
+$(TOP)/4_cts.odb: $(TOP)/3_dpl.odb flow/txpwm/cts.tcl $(TOP_CLOCKED)
+	$(call openroad_stage,txpwm,flow/txpwm/cts.tcl)
+
+$(TOP)/5_grt.odb: $(TOP)/4_cts.odb flow/common/route.tcl flow/common/congestion.tcl $(TOP_CLOCKED)
+	$(call openroad_stage,txpwm,flow/common/route.tcl)
+
+$(TOP)/5_drt.odb: $(TOP)/5_grt.odb flow/common/detail_route.tcl $(TOP_CLOCKED)
+	$(call openroad_stage,txpwm,flow/common/detail_route.tcl,ROUTE_SOURCE=5_grt ROUTE_TARGET=5_drt)
+
+# Repair the last misses on the extracted wires, then route the repaired netlist again
+$(TOP)/5_eco_grt.odb: $(TOP)/5_drt.odb flow/common/eco.tcl flow/common/congestion.tcl $(TOP_CLOCKED)
+	$(call openroad_stage,txpwm,flow/common/eco.tcl)
+
+$(TOP)/5_eco.odb: $(TOP)/5_eco_grt.odb flow/common/detail_route.tcl $(TOP_CLOCKED)
+	$(call openroad_stage,txpwm,flow/common/detail_route.tcl,ROUTE_SOURCE=5_eco_grt ROUTE_TARGET=5_eco)
+
+$(TOP)/6_final.odb: $(TOP)/5_eco.odb flow/common/final.tcl $(TOP_CLOCKED)
+	$(call openroad_stage,txpwm,flow/common/final.tcl,ROUTED_STAGE=5_eco)
+
+$(TOP)/6_final.def: $(TOP)/6_final.odb
+
+$(TOP)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(TILE)/abstract/txpwm_tile.lef
+	$(call klayout_tech,$(TOP),$(SRAM_DIR)/lef/$(SRAM_NAME).lef $(abspath $(TILE)/abstract/txpwm_tile.lef))
+
+# The SRAM LEF also holds the bit-cell kit's edge and corner cells, which the design never places and whose
+# layout is not in the SRAM's GDS
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(KIT_GDS) $(TILE)/6_final.gds
+	$(call stream_out,txpwm,$(KIT_GDS) $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(abspath $(TILE)/6_final.gds),RM_IHPSG13_1P_BITKIT_.*)
+
+# Top views, one corner a session as for the tile
+$(TOP)/abstract/model.sdc: constraints/txpwm_func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP)/abstract/txpwm_%.lib: $(TOP)/6_final.odb $(TOP)/abstract/model.sdc flow/common/abstract.tcl $(COMMON) $(TILE_VIEWS)
+	$(call openroad_stage,txpwm,flow/common/abstract.tcl,CORNER=$* SDC_FILE=$(TOP)/abstract/model.sdc VIEW_SOURCE=6_final)
+
+$(TOP)/abstract/txpwm.lef: $(TOP)/abstract/txpwm_slow.lib
+
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints by mode
+HANDOFF := build/handoff
+TOP_VIEWS := $(TOP)/abstract/txpwm.lef $(foreach corner,$(CORNERS),$(TOP)/abstract/txpwm_$(corner).lib)
+
+.PHONY: handoff
+handoff: $(TILE)/6_final.gds $(TILE_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
+	@for level in txpwm_tile txpwm; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	  echo "Hand-off views of $$level:"; ls -l $(HANDOFF)/$$level; \
+	done
+
+# Whole sign-off: both levels built to GDS, the signoff command at each level, then the own checks
+.PHONY: signoff
+signoff: handoff
+	bash scripts/signoff.sh
 
 # CI gate: the tile placed, then constraints, legality and supplies checked in each mode
 .PHONY: ci-place

@@ -7,10 +7,10 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-# judge the bench, the design and the mutants of each level
+# judge the bench, the design, the mutants and coverage of each level
 for level in txpwm txpwm_tile; do
   echo "== signoff function checks of $level"
-  signoff run signoff/$level.toml --only lock,design,bench,mutants --out "$out/$level" -j "$cores" | tee "$out/$level.log"
+  signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage --out "$out/$level" -j "$cores" | tee "$out/$level.log"
   tail -1 "$out/$level.log" | grep -q '^SIGNOFF PARTIAL' || { echo "CI FAIL: function checks of $level"; exit 1; }
 done
 
@@ -32,7 +32,7 @@ STAGE_DB=build/txpwm_tile/3_dpl.odb openroad -exit -no_init scripts/stage_balanc
 echo "== early constraint checks"
 signoff run signoff/txpwm_tile.toml --early build/txpwm_tile/3_dpl.odb --out "$out/early_tile" -j "$cores" | tee "$out/early_tile.log"
 tail -1 "$out/early_tile.log" | grep -q '^SIGNOFF PARTIAL' || { echo "CI FAIL: early checks of txpwm_tile"; exit 1; }
-make --no-print-directory NUM_CORES="$cores" top-synth tile-abstract
+make --no-print-directory NUM_CORES="$cores" TILE_VIEW_SOURCE=3_dpl top-synth tile-abstract
 signoff run signoff/txpwm.toml --early build/txpwm/1_synth.v --out "$out/early_top" -j "$cores" | tee "$out/early_top.log"
 tail -1 "$out/early_top.log" | grep -q '^SIGNOFF PARTIAL' || { echo "CI FAIL: early checks of txpwm"; exit 1; }
 

@@ -1,7 +1,8 @@
 # Pipeline stage balance
 
-# Run from the project's root on a placed database of either level:
+# Run from the project's root on a placed or routed database of either level:
 #   STAGE_DB=build/txpwm_tile/3_dpl.odb openroad -exit -no_init scripts/stage_balance.tcl
+#   STAGE_DB=build/txpwm_tile/6_final.odb STAGE_SPEF=build/txpwm_tile/6_final.spef openroad -exit -no_init scripts/stage_balance.tcl
 # Each stage is named by the registers that close it. The tile's lane stages must take 60% to 100% of the
 # period; the top's SRAM read and tile crossings are listed apart and must stay within the period.
 
@@ -79,9 +80,13 @@ proc worst_stage_path {from to} {
         return {}
     }
     set end [lindex $ends 0]
-    set delay [expr {[$end data_arrival_time] - [$end source_clk_latency] + [$end margin]}]
+    # Count from the launching clock pin, the first point, whose arrival holds the clock's network latency once
+    # clocks are propagated. Point properties are in ns, path ends in seconds.
+    set points [get_property $end points]
+    set launch [expr {[get_property [lindex $points 0] arrival] * 1e-9}]
+    set delay [expr {[$end data_arrival_time] - $launch + [$end margin]}]
     set depth 0
-    foreach point [get_property $end points] {
+    foreach point $points {
         if {[get_property [get_property $point pin] direction] eq "output"} {
             incr depth
         }
@@ -106,15 +111,22 @@ if {[catch {
         error "top cell is $level"
     }
     read_libraries $level slow
-    read_sdc constraints/${level}_func.sdc
     source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
+    if {[info exists ::env(STAGE_SPEF)]} {
+        read_spef $::env(STAGE_SPEF)
+        set ::clock_tree_built 1
+        set wires "extracted wires from $::env(STAGE_SPEF), propagated clocks"
+    } else {
+        estimate_parasitics -placement
+        set wires "placement estimates, ideal clocks"
+    }
+    read_sdc constraints/${level}_func.sdc
 } message]} {
     result database 0 "cannot open $::env(STAGE_DB): $message"
     exit 1
 }
 set period [get_property [get_clocks clk] period]
-puts "Stage balance of $level in $::env(STAGE_DB), slow corner, func mode, clk period $period ns"
+puts "Stage balance of $level in $::env(STAGE_DB), slow corner, func mode, clk period $period ns, $wires"
 
 # Collect the candidate endpoints and startpoints once
 set data_pins [all_registers -data_pins]

@@ -1,13 +1,17 @@
 include = "signoff/txpwm.limits.toml"
 design = "design.json"
+# The top holds four routed tiles and 16 SRAMs, so its layout checks take several times a tile's
+patience = 4
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
-# The placed tile's abstract until the routed tile exists
+# The routed tile, with views written from its final database one corner a session. Its own whole run
+# stands in build/signoff/txpwm_tile.
 [[macro]]
 name = "txpwm_tile"
 lef = "build/txpwm_tile/abstract/txpwm_tile.lef"
+gds = "build/txpwm_tile/6_final.gds"
 lib = { slow = "build/txpwm_tile/abstract/txpwm_tile_slow.lib", typical = "build/txpwm_tile/abstract/txpwm_tile_typ.lib", fast = "build/txpwm_tile/abstract/txpwm_tile_fast.lib" }
 
 [[mode]]
@@ -28,7 +32,7 @@ reason = "In scan mode both reset ports bypass their synchronizers and reach the
 scheme = "reset"
 from = ["rst_n", "preset_n"]
 modes = ["func"]
-reason = "Asynchronous resets: rst_n is released through u_core_reset and u_core_sync_reset, preset_n through u_apb_reset, each two flops."
+reason = "Asynchronous resets: rst_n is released through u_core_reset and u_core_sync_reset, preset_n through u_apb_reset, each two flops; u_core_sync_reset then fans out through four register copies."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -67,3 +71,8 @@ reason = "Accesses are whole words, and no register is wider than 16 bits."
 what = "constant_output"
 names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
 reason = "No register is wider than 16 bits, so the upper read-data bits are 0."
+
+[files]
+synth = "build/txpwm/1_synth.v"
+odb = "build/txpwm/6_final.odb"
+gds = "build/txpwm/6_final.gds"

@@ -1,6 +1,7 @@
 # IHP SG13G2 set-up
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set stdcell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_1P_256x16_c2_bm_bist
 set tile_abstract build/txpwm_tile/abstract
@@ -24,14 +25,16 @@ proc read_technology {level} {
     }
 }
 
-# Read one corner's Liberty; sessions hold one corner each
+# Read one corner's Liberty; sessions hold one corner each.
+# The kit's Liberty is read at every stage, as sign-off reads it: the platform's older copy reads about 0.27 ns
+# faster on the tile's placed paths.
 proc read_libraries {level corner} {
     set stdcell_lib [dict get {
         slow sg13g2_stdcell_slow_1p08V_125C.lib
         typ sg13g2_stdcell_typ_1p20V_25C.lib
         fast sg13g2_stdcell_fast_1p32V_m40C.lib
     } $corner]
-    read_liberty $::platform_dir/lib/$stdcell_lib
+    read_liberty $::stdcell_lib_dir/$stdcell_lib
 
     if {$level eq "txpwm"} {
         set sram_lib [dict get {
@@ -50,12 +53,28 @@ proc set_level_dont_use {} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 
+# Set the wire and via parasitics of the estimates. The platform's figures give Metal5 half of Metal4's
+# capacitance and the vias a tenth of the LEF's resistance. The top routes its long nets on Metal5, and its global
+# route then read a register read path 1.2 ns faster than the extracted wires did, so the top takes Metal4's
+# capacitance for Metal5 and the LEF's via resistances.
+proc set_level_rc {level} {
+    source $::platform_dir/setRC.tcl
+    if {$level eq "txpwm"} {
+        set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.66454E-04
+        foreach via {Via1 Via2 Via3 Via4} {
+            set_layer_rc -via $via -resistance 20.0E-3
+        }
+        set_layer_rc -via TopVia1 -resistance 4.0E-3
+        set_layer_rc -via TopVia2 -resistance 2.2E-3
+    }
+}
+
 # Open a stage's database with its corner, constraints and wire model
 proc open_stage {level database {corner slow}} {
     read_libraries $level $corner
     read_db $database
     read_sdc $::env(SDC_FILE)
-    source $::platform_dir/setRC.tcl
+    set_level_rc $level
     puts "Opened $database at the $corner corner with $::env(SDC_FILE)"
 }
 

@@ -14,7 +14,7 @@ read_libraries $level slow
 read_verilog $build/1_synth.v
 link_design $level
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_level_rc $level
 report_cells synthesis
 
 # Give every tie load its own tie cell; synthesis leaves one driving them all
@@ -216,7 +216,8 @@ proc tie_sram_pins {srams halo} {
                 set x [expr {[$core xMin] + (($x_sum / [llength $group] - [$core xMin]) / $site_width) * $site_width}]
                 set name "sram_tie${kind}_$tie_cells"
                 set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tie$kind] $name]
-                set net [odb::dbNet_create $block $name]
+                # Name the net apart from its cell, since Verilog gives both one name space
+                set net [odb::dbNet_create $block ${name}_net]
                 [$inst findITerm [expr {$kind eq "hi" ? "L_HI" : "L_LO"}]] connect $net
                 foreach entry $group {
                     [lindex $entry 1] connect $net

@@ -29,12 +29,13 @@ foreach inst [$block getInsts] {
 }
 set tile_boxes [lsort -real -index 0 $tile_boxes]
 set tile_pitch [expr {[lindex $tile_boxes 1 0] - [lindex $tile_boxes 0 0]}]
-set strap_pitch [expr {$tile_pitch / round($tile_pitch / 60.0)}]
+# Snap the pitch and offset to 0.01 um, on the manufacturing grid; the drift over the die stays under 0.1 um
+set strap_pitch [snap [expr {$tile_pitch / round($tile_pitch / 60.0)}] 0.01]
 set strap_width 5.0
 set strap_spacing 2.0
 set channel_center [expr {([lindex $tile_boxes 0 1] + [lindex $tile_boxes 1 0]) / 2}]
 set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set strap_offset [expr {fmod($channel_center - $strap_width - $strap_spacing / 2 - $core_west, $strap_pitch)}]
+set strap_offset [snap [expr {fmod($channel_center - $strap_width - $strap_spacing / 2 - $core_west, $strap_pitch)}] 0.01]
 puts [format "TopMetal1 strap pairs every %.3f um from %.3f um" $strap_pitch [expr {$core_west + $strap_offset}]]
 
 # Build rails in the strips and TopMetal1 straps over the whole block as its supply pins

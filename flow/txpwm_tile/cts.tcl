@@ -9,7 +9,7 @@ set build build/$level
 read_corner_libraries
 read_db $build/3_dpl.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_level_rc $level
 set_level_dont_use
 estimate_parasitics -placement
 report_corner_slack ideal_clocks

@@ -14,7 +14,7 @@ read_libraries $level slow
 read_verilog $build/1_synth.v
 link_design $level
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_level_rc $level
 report_cells synthesis
 
 # Give every tie load its own tie cell; synthesis leaves one driving them all

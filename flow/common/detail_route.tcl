@@ -1,0 +1,77 @@
+# Fill and detailed route
+
+source flow/common/platform.tcl
+source flow/common/report.tcl
+source flow/common/corners.tcl
+
+set level $::env(LEVEL)
+set build build/$level
+set input_stage $::env(ROUTE_SOURCE)
+set output_stage $::env(ROUTE_TARGET)
+open_clocked_stage $build/$input_stage.odb -placement
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {![grt::have_routes]} {
+    error "$build/$input_stage.odb holds no global routes"
+}
+
+# Fill the rows with plain fill cells before routing, so the router sees them. Decap cells are left out,
+# because they break the kit's rule M1.b.
+set fill_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_SPACER"} {
+            lappend fill_masters [$master getName]
+        }
+    }
+}
+puts "Fill cells: $fill_masters"
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# Route, stopping at 30 passes; a clean layout converges well before
+file mkdir $build/reports
+set route_args [list -output_drc $build/reports/${output_stage}_drc.rpt -output_maze $build/reports/${output_stage}_maze.log \
+    -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1]
+tee -variable route_log [list detailed_route {*}$route_args]
+
+# Repair antennas that the router's wires brought. A repair needs free sites, so the fill goes first and
+# returns after; each round costs another detailed route.
+set rounds 0
+while {[check_antennas -report_file $build/reports/${output_stage}_antennas.rpt] && $rounds < 2} {
+    incr rounds
+    remove_fillers
+    repair_antennas -iterations 5
+    filler_placement $fill_masters
+    global_connect
+    tee -variable route_log [list detailed_route {*}$route_args]
+}
+tee -variable antenna_log [list check_antennas -report_file $build/reports/${output_stage}_antennas.rpt]
+if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    error "no antenna count in check_antennas' report"
+}
+puts "FIGURE detailed route antenna nets: $antenna_nets after $rounds repair rounds"
+
+# Count the router's remaining violations, from its last pass and from its report
+set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+if {![llength $counts]} {
+    error "no violation count in the router's log"
+}
+set violations [lindex $counts end]
+set listed 0
+if {[file exists $build/reports/${output_stage}_drc.rpt]} {
+    set handle [open $build/reports/${output_stage}_drc.rpt]
+    set listed [regexp -all {violation type:} [read $handle]]
+    close $handle
+}
+puts "FIGURE detailed route violations: $violations in the last pass, $listed in the report"
+
+report_cells detailed_route
+report_utilization
+
+# Stop the flow on a route that did not converge, and keep its database for a look
+if {$violations || $listed || $antenna_nets} {
+    write_db $build/${output_stage}_failed.odb
+    error "detailed route left $violations violations and $antenna_nets antenna nets; see $build/${output_stage}_failed.odb"
+}
+write_db $build/$output_stage.odb

@@ -1,0 +1,75 @@
+# Timing ECO on the routed database
+
+source flow/common/platform.tcl
+source flow/common/report.tcl
+source flow/common/corners.tcl
+source flow/common/congestion.tcl
+
+set level $::env(LEVEL)
+set build build/$level
+read_corner_libraries
+read_db $build/5_drt.odb
+set_level_rc $level
+set_level_dont_use
+
+# Extract the routed wires and time them at both corners. Placement estimates are set first, so that the repair
+# estimates the nets it changes from placement while every other net keeps its extracted wires.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_eco_before.spef
+estimate_parasitics -placement
+foreach corner $timing_corners {
+    read_spef -corner $corner $build/5_eco_before.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+report_corner_slack routed
+
+# Repair slew and capacitance with a margin, since sign-off's extraction read an SRAM output 10% above this one.
+# Then repair setup with a margin for the step to sign-off's timing, which read the routed top's worst path
+# 0.5 ns below this extraction, and hold with scan_en free, as in the earlier stages.
+remove_fillers
+repair_design -slew_margin 10 -cap_margin 15 -verbose
+set setup_margin 0.3
+set hold_margin 0.05
+repair_timing -setup -setup_margin $setup_margin -verbose
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 $scan_enable
+report_corner_slack repaired
+detailed_placement
+check_placement -verbose
+report_cells eco
+
+# Take every signal wire off and route globally again. The detailed router cannot take up the wires of a routed
+# database here (DRT-1010 on its own jogs), so the next stage routes the repaired netlist in full.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Derate the layers as the top's global route does
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+file mkdir $build/reports
+tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $build/reports/5_eco_congestion.rpt]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
+    error "no total overflow in the global router's report"
+}
+puts "FIGURE eco global route overflow: $overflow"
+if {$overflow} {
+    error "the ECO's global route left an overflow of $overflow"
+}
+repair_antennas -iterations 5 -ratio_margin 20
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corner_slack eco_global_route
+write_db $build/5_eco_grt.odb
