@@ -275,13 +275,13 @@ Core reset ``rst_n``
 ``rst_n`` has two derived forms in the top:
 
 - an asynchronous-assert, synchronous-release reset (two-flop synchronizer) for the tiles, the output bank and the core ready flag;
-- a fully synchronous reset (two flops, no asynchronous clear) for every register that feeds an SRAM input directly or through logic: sequencer, table port, register file, SRAM wrappers and the core side of the bridge.
+- a fully synchronous reset (two synchronizer flops, no asynchronous clear) for every register that feeds an SRAM input directly or through logic: sequencer, table port, register file, SRAM wrappers and the core side of the bridge. A third stage of four register copies fans it out, one copy each for the bridge and register file, the sequencer and each SRAM row.
 
 The second form keeps the SRAM inputs changing only at clock edges, so a reset during a firing cannot disturb the SRAM array, and the tables are kept.
 Each tile re-times its reset through its own two-flop reset pipeline.
 In scan mode the synchronizers and every tile's reset pipeline are bypassed, so a scan flop in them never resets logic during shift.
 
-A core reset alone clears the sequencer, the register file (every register to 0, so the block is disabled), the lanes and the output bank, and it ends a firing: ``tx_code`` clears at once, and the registers that take the synchronous form clear at the third ``clk`` edge of the reset.
+A core reset alone clears the sequencer, the register file (every register to 0, so the block is disabled), the lanes and the output bank, and it ends a firing: ``tx_code`` clears at once, and the registers that take the synchronous form clear at the fourth ``clk`` edge of the reset.
 The SRAM contents are kept.
 An APB transfer in flight is ended as the interface description gives, and the APB side refuses new transfers with PSLVERR until it sees the core ready again.
 
@@ -305,7 +305,7 @@ Minimum reset lengths
      - Reason
    * - ``rst_n``
      - 8 ``clk`` cycles and 4 ``pclk`` cycles
-     - two synchronizer stages, the synchronous form's two stages, the tile pipeline's two stages, and the ready flag's two-flop path into ``pclk``
+     - two synchronizer stages, the synchronous form's three stages, the tile pipeline's two stages, and the ready flag's two-flop path into ``pclk``
    * - ``preset_n``
      - 4 ``pclk`` cycles and 4 ``clk`` cycles
      - the request level must be seen low through the core's two-flop synchronizer before a new transfer can start
@@ -334,10 +334,11 @@ The floorplan follows the data flow from north to south.
      - block output registers and ``tx_code`` pins
 
 Each lane's two SRAMs stand in a column above the lane.
-The tile outline follows from 58% utilization of its placed cells, and the die from the tiles, SRAM rows and strips, at about 2.5:1.
+The tile outline follows from 58% utilization of its routed cells, and the die from the tiles, SRAM rows and strips, at about 2.5:1.
 The floorplan script solves for the tile's width and height that put the die at 2.5:1 for the tile's area, so growth of the tile goes into both its width and its height.
+The tile's core is sized at 51.5% of its cells after the scan swap, because port buffers, timing repair and the clock tree add about 12% to the cell area before the tile is routed.
 
-.. list-table:: Sizes at placement (run P2)
+.. list-table:: Outline at RTL freeze (run P4)
    :header-rows: 1
 
    * - Item
@@ -349,13 +350,13 @@ The floorplan script solves for the tile's width and height that put the die at 
    * - Interface strip
      - 80 high
    * - Tiles
-     - 4 x 692.64 wide, 676.62 high
+     - 4 x 724.80 wide, 729.54 high (528,771 um2 each), 57.7% utilization after routing
    * - Channels between tiles
      - 29.76 wide
    * - South strip
      - 50 high
    * - Die
-     - 2869.44 x 1145.34, 2.51:1
+     - 2998.08 x 1198.26 (3,592,480 um2), 2.50:1
 
 The strips are taller than the plan's first estimate (70, 55 and 45 um), because the top's first synthesis gave about 12,200 logic cells, not 9,000, and its SRAM test pins need tie cells outside the SRAM halos.
 

@@ -1,0 +1,63 @@
+#!/bin/bash
+# Whole sign-off of both levels
+set -uo pipefail
+
+cores="${NUM_CORES:-8}"
+out=build/signoff
+mkdir -p "$out"
+summary="$out/summary.txt"
+: > "$summary"
+failures=0
+
+# Run one check, keep its log and record its verdict
+run_check() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$(date +%s)
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  tail -5 "$out/$name.log"
+  local verdict=PASS
+  if [[ $status -ne 0 ]]; then
+    verdict=FAIL
+    failures=$((failures + 1))
+  fi
+  echo "$verdict $name ($(( $(date +%s) - start )) s, log $out/$name.log)" | tee -a "$summary"
+}
+
+# Run the signoff command at each level, the tile first, since the top's levels check reads the tile's run
+for level in txpwm_tile txpwm; do
+  run_check "signoff_$level" signoff run signoff/$level.toml --out "$out/$level" -j "$cores"
+  verdict=$(grep -h '^SIGNOFF' "$out/signoff_$level.log" | tail -1)
+  echo "signoff_$level: ${verdict:-no SIGNOFF line}" | tee -a "$summary"
+  if [[ $verdict != "SIGNOFF PASS"* ]] && ! grep -q "^FAIL signoff_$level" "$summary"; then
+    echo "FAIL signoff_$level: no SIGNOFF PASS line" | tee -a "$summary"
+    failures=$((failures + 1))
+  fi
+done
+
+# Run the own checks of targets that the command does not measure
+for level in txpwm_tile txpwm; do
+  run_check "stage_balance_$level" env STAGE_DB=build/$level/6_final.odb STAGE_SPEF=build/$level/6_final.spef \
+    NUM_CORES="$cores" openroad -exit -no_init scripts/stage_balance.tcl
+done
+
+run_check latency env NUM_CORES="$cores" openroad -exit -no_init scripts/latency.tcl
+run_check routed_fanout env NUM_CORES="$cores" openroad -exit -no_init scripts/routed_fanout.tcl
+run_check output_skew env NUM_CORES="$cores" bash scripts/output_skew.sh
+run_check outline env NUM_CORES="$cores" openroad -exit -no_init scripts/outline.tcl
+# Time the levels flat on sign-off's own netlists and parasitics of each corner
+run_check flat_timing env FLAT_TOP_NETLIST=$out/txpwm/layout/final.v FLAT_TILE_NETLIST=$out/txpwm_tile/layout/final.v \
+  FLAT_TOP_SPEF=$out/txpwm/parasitics/@CORNER@.spef FLAT_TILE_SPEF=$out/txpwm_tile/parasitics/@CORNER@.spef \
+  FLAT_OUTPUT=$out/flat_timing bash scripts/flat_timing.sh
+run_check scan_flush bash scripts/scan_flush.sh
+run_check reset_xcheck bash scripts/reset_xcheck.sh
+
+echo "== summary"
+cat "$summary"
+if [[ $failures -ne 0 ]]; then
+  echo "SIGN-OFF FAIL: $failures checks failed"
+  exit 1
+fi
+echo "SIGN-OFF PASS"
