@@ -104,3 +104,8 @@ Rows R1 to R8 come from the first review, rows S1 to S5 from the second, rows D1
      - high
      - The read uses the registered channel selects of the write path, and the answer comes one core cycle later for these registers. The interface description promises no wait-state count (Tethys-TXPWM interface, Normal operation).
      - bench run ``apb`` (reads of every channel register); sign-off ``slack`` at the top
+   * - F4
+     - A table read gathered the selected lane's word from the eight SRAM data registers across the die and registered it in the register file in one cycle. After routing the path missed setup by 0.47 ns at the slow corner, on gates that repair could not buffer.
+     - high
+     - The word is gathered in two halves of four lanes, each registered beside its lanes, and a table read answers one core cycle later.
+     - bench run ``apb`` (table reads of every lane); sign-off ``slack`` at the top

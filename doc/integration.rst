@@ -8,31 +8,37 @@ The ports and registers are described in the interface description (Tethys-TXPWM
 Views
 -----
 
-``make`` builds every view from the repository and the installed tools.
+``make handoff`` builds every view of both levels from the repository and the installed tools and copies them to ``build/handoff/LEVEL/``.
+``make signoff`` builds the same views and then runs the sign-off of both levels.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Target
-     - State
-   * - Synthesized netlist of each level
-     - ``make tile-synth``, ``make top-synth``
-     - built
-   * - Placed database of each level
-     - ``make tile-place``, ``make top-place``
-     - built
-   * - Tile abstract (LEF, Liberty at slow, typical and fast)
-     - ``make tile-abstract``
-     - built from the placed tile, with ideal clocks
-   * - Routed tile: database, netlist, SPEF and GDS
-     - ``make tile-final``
-     - built; the tile passes a whole sign-off run
-   * - Top-level GDS, routed netlist, SPEF, LEF and Liberty
-     - not yet
-     - need the top's clock tree and routing
+     - File in ``build/handoff/LEVEL/``
+     - Source
+   * - Layout
+     - ``LEVEL.gds``
+     - the routed database, streamed with the kit's cell GDS (and, for the top, the SRAM and tile GDS)
+   * - Abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef`` on the routed database
+   * - Timing views at slow, typical and fast
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model`` on the routed database with its extracted wires, one corner a session, from an SDC without driving cells
+   * - Netlist
+     - ``LEVEL.v``
+     - the routed database, without fill and antenna cells
+   * - Parasitics
+     - ``LEVEL.spef``
+     - OpenRCX with the platform's rules (one nominal extraction)
+   * - Constraints by mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``constraints/``
 
-Figures that rest on the placed tile's abstract are estimates until the routed tile replaces it.
+Each timing view is written in an openroad session of its own.
+With several corners loaded, every view takes the slow corner's clock-to-output, which hides hold misses at the level above.
+The top reads the tile's views when it builds its clock tree, so that the tile's own insertion delay (about 1.2 ns at the slow corner) is allowed for.
 
 Placement
 ---------

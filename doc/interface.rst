@@ -164,7 +164,7 @@ STATUS.busy reads 1 from the cycle after the strobe is accepted until the last c
 Each channel then sends one code every four core cycles, and the zero code before and after its firing.
 The timing of each code is given in the specification (Sequencer and timing of the output).
 
-A transfer takes at least two ``pclk`` cycles of wait state, because every access, register reads included, passes the clock crossing. A read of a DELAY or APOD register takes one core cycle more than other register reads.
+A transfer takes at least two ``pclk`` cycles of wait state, because every access, register reads included, passes the clock crossing. A read of a DELAY or APOD register takes one core cycle more than other register reads, and a table read five more.
 PRDATA and PSLVERR keep the values of the last completed transfer until the next transfer completes, and both are 0 after ``preset_n``.
 PRDATA is 0 for a write and for a refused transfer.
 

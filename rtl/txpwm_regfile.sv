@@ -68,7 +68,7 @@ module txpwm_regfile
   logic [MINPW_BITS-1:0]      min_pulse_q;
   logic [LANE_BITS-1:0]       rbsel_q;
   logic [LANES-1:0]           rbsel_lane_q;
-  logic [3:1]                 read_pipe_q;
+  logic [4:1]                 read_pipe_q;
   logic                       channel_read_start;
   logic                       channel_read_q;
   logic                       read_carrier_q;
@@ -285,7 +285,7 @@ module txpwm_regfile
       table_write_carrier <= perform_write & hit_carrier_q;
       table_read_wave <= table_read_start & hit_wave_q;
       table_read_carrier <= table_read_start & hit_carrier_q;
-      read_pipe_q <= {read_pipe_q[2:1], table_read_wave | table_read_carrier};
+      read_pipe_q <= {read_pipe_q[3:1], table_read_wave | table_read_carrier};
     end
   end
 
@@ -307,21 +307,38 @@ module txpwm_regfile
     assign carrier_lanes[lane] = carrier_data[lane*CARRIER_BITS +: CARRIER_BITS];
   end
 
-  always_comb begin
-    wave_read = '0;
-    carrier_read = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (rbsel_lane_q[lane]) begin
-        wave_read = wave_read | wave_lanes[lane];
-        carrier_read = carrier_read | carrier_lanes[lane];
+  // Gather the selected lane's word in two halves of four lanes, each registered beside its lanes, because the
+  // SRAM data registers stand across the whole block; the answer waits a cycle for it
+  for (genvar half = 0; half < HALVES; half++) begin : g_table_half
+    logic [SAMPLE_BITS-1:0]  wave_gather;
+    logic [CARRIER_BITS-1:0] carrier_gather;
+    logic [SAMPLE_BITS-1:0]  wave_gather_q;
+    logic [CARRIER_BITS-1:0] carrier_gather_q;
+
+    always_comb begin
+      wave_gather = '0;
+      carrier_gather = '0;
+      for (int lane = half * LANES / HALVES; lane < (half + 1) * LANES / HALVES; lane++) begin
+        if (rbsel_lane_q[lane]) begin
+          wave_gather = wave_gather | wave_lanes[lane];
+          carrier_gather = carrier_gather | carrier_lanes[lane];
+        end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      wave_gather_q <= wave_gather;
+      carrier_gather_q <= carrier_gather;
     end
   end
 
+  assign wave_read = g_table_half[0].wave_gather_q | g_table_half[1].wave_gather_q;
+  assign carrier_read = g_table_half[0].carrier_gather_q | g_table_half[1].carrier_gather_q;
+
   assign table_rdata = read_carrier_q ? 32'(carrier_read) : 32'(wave_read);
 
-  // Register the answer a cycle after the commit, a cycle later for a channel register read, or after the table
-  // word reaches the data register
+  // Register the answer a cycle after the commit, a cycle later for a channel register read, or a cycle after the
+  // table word is gathered
   assign channel_read_start = perform_read & (hit_delay_q | hit_apod_q);
 
   always_ff @(posedge clk) begin
@@ -329,14 +346,14 @@ module txpwm_regfile
       response <= 1'b0;
       channel_read_q <= 1'b0;
     end else begin
-      response <= (pending_q & ~table_read_start & ~channel_read_start) | channel_read_q | read_pipe_q[3];
+      response <= (pending_q & ~table_read_start & ~channel_read_start) | channel_read_q | read_pipe_q[4];
       channel_read_q <= channel_read_start;
     end
   end
 
   always_ff @(posedge clk) begin
     response_error <= pending_q & error;
-    if (read_pipe_q[3]) begin
+    if (read_pipe_q[4]) begin
       response_rdata <= table_rdata;
     end else if (channel_read_q | (perform_read & ~channel_read_start)) begin
       response_rdata <= register_rdata;

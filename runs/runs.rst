@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run below was made at the slow corner (1.08 V, 125 C) in ``func`` mode, with scan flops, clock gates, 5% derates and 0.22 ns of setup uncertainty, and with ideal clocks, since no clock tree is built yet.
+Every run below was made at the slow corner (1.08 V, 125 C) in ``func`` mode, with scan flops, clock gates, 5% derates and 0.22 ns of setup uncertainty.
+Runs P1 and P2 stop before the clock tree and are timed with ideal clocks, so hold, DRC and routed figures are not measured there.
+From P3 on, slack and hold are sign-off's own figures at the slow and fast corners where a whole sign-off run was made.
 Slack is the worst setup slack; TNS is the total negative slack.
-Runs P1 and P2 stop before the clock tree, so hold, DRC and routed figures are not measured there.
 The record of each run is in the file that the last column names.
 
 .. list-table::
@@ -81,3 +82,27 @@ The record of each run is in the file that the last column names.
      - 18,862 / 2,430 / 1,497
      - 65.7%
      - ``p3_tile_routed.rst``
+   * - P4
+     - 3c89749
+     - tile
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.213 (sign-off, slow)
+     - 0
+     - +0.065 (sign-off, fast)
+     - 0
+     - 0
+     - 18,875 / 2,396 / 1,497
+     - 57.7%
+     - ``p4_tile_outline.rst``
+   * - P5
+     - 90cd44e and working changes
+     - top
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - -1.387 (sign-off, slow)
+     - -38.9
+     - +0.073 (sign-off, fast)
+     - 0
+     - 0
+     - 12,244 / 6,586 / 2,404
+     - 51.0% of rows (83.1% of the core with macros)
+     - ``p5_top_back_end.rst``

@@ -167,7 +167,8 @@ foreach tile $tiles {
 }
 result "parasitics read tiles" [expr {$tile_messages == 0}] "$tile_spef for [llength $tiles] copies, $tile_messages messages"
 
-# Sort unannotated drivers by level. A driver without a net (the tree's dummy loads) or an unread port carries no load.
+# Sort unannotated drivers by level. A driver without a net (the tree's dummy loads), a driver whose net has no
+# load (the carrier SRAMs' unused data outputs) or an unread port carries no load.
 report_parasitic_annotation -report_unannotated > $reports/annotation.txt
 set annotation [open $reports/annotation.txt]
 set section ""
@@ -201,8 +202,15 @@ foreach line [split [read $annotation] "\n"] {
             if {$net eq "" || [get_pins -quiet -of_objects $net] eq ""} {
                 continue
             }
-        } elseif {[get_nets -quiet -of_objects [get_pins -quiet $escaped]] in {"" NULL}} {
-            continue
+        } else {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $escaped]]
+            if {$net in {"" NULL}} {
+                continue
+            }
+            if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                && ![llength [get_ports -quiet -of_objects $net]]} {
+                continue
+            }
         }
     }
     set scope top
@@ -282,19 +290,35 @@ close $chan
 result clocking [expr {$unclocked == 0 && $unconstrained == 0 && $other_warnings == 0}] \
     "$unclocked unclocked register pins, $unconstrained unconstrained endpoints, $other_warnings other warnings in the flat design"
 
-# Report slack over the whole design
+# Report slack over the whole design on paths between registers and macros. Port budgets are left to each
+# level's own sign-off: sta has no database here, so the SDC's at_mean_arrival counts the tile flops into its
+# mean and moves every port budget (the top's fire input by 0.9 ns at the fast corner).
 foreach {check side} {setup max hold min} {
-    set worst [sta::worst_slack -$side]
-    set total [sta::total_negative_slack -$side]
+    set worst 1e9
+    set total 0.0
+    set port_worst 1e9
+    foreach end [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $end slack]
+        set start [get_full_name [get_property $end startpoint]]
+        set finish [get_full_name [get_property $end endpoint]]
+        if {[string first / $start] < 0 || [string first / $finish] < 0} {
+            set port_worst [expr {min($port_worst, $slack)}]
+            continue
+        }
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
     if {$worst > 1e6} {
-        result $check 0 "no constrained path"
+        result $check 0 "no constrained path between registers"
         continue
     }
-    result $check [expr {$worst >= 0}] [format "WNS %.3f ns, TNS %.3f ns" $worst $total]
+    result $check [expr {$worst >= 0}] \
+        [format "WNS %.3f ns, TNS %.3f ns over the 2000 worst endpoints between registers (ports, judged at each level: WNS %.3f ns)" \
+            $worst $total $port_worst]
     report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 3 > $reports/${check}_worst.rpt
-    set path [[lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0] path]
-    info_line "worst $check: [get_full_name [[$path start_path] pin]] to [get_full_name [$path pin]]"
 }
 
 # Collect the tile boundary pins of each crossing group, the clock aside

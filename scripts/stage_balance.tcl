@@ -80,19 +80,34 @@ proc worst_stage_path {from to} {
         return {}
     }
     set end [lindex $ends 0]
-    # Count from the launching clock pin, the first point, whose arrival holds the clock's network latency once
-    # clocks are propagated. Point properties are in ns, path ends in seconds.
+
+    # Read everything from the path before any other timing query, which frees it
     set points [get_property $end points]
-    set launch [expr {[get_property [lindex $points 0] arrival] * 1e-9}]
-    set delay [expr {[$end data_arrival_time] - $launch + [$end margin]}]
     set depth 0
     foreach point $points {
         if {[get_property [get_property $point pin] direction] eq "output"} {
             incr depth
         }
     }
-    return [list [expr {100.0 * $delay * 1e9 / $::period}] [expr {$depth - 1}] \
-        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    set start [get_full_name [get_property $end startpoint]]
+    set finish [get_full_name [get_property $end endpoint]]
+    set first_name [get_full_name [get_property [lindex $points 0] pin]]
+    set end_time [expr {[$end data_arrival_time] + [$end margin]}]
+
+    # Count from the launching clock pin, the first point, whose arrival holds the clock's network latency once
+    # clocks are propagated. Point properties are in ns, path ends in seconds.
+    set launch [expr {[get_property [lindex $points 0] arrival] * 1e-9}]
+
+    # Count an SRAM's read from its clock pin A_CLK, since its path starts at the data output
+    if {[regexp {^(.*)/A_DOUT\[\d+\]$} $first_name -> macro]} {
+        set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $macro]/A_CLK]
+        if {[llength $clock_pin] != 1} {
+            error "no clock pin A_CLK on $macro"
+        }
+        set launch [expr {[get_property $clock_pin arrival_max_rise] * 1e-9}]
+    }
+    set delay [expr {$end_time - $launch}]
+    return [list [expr {100.0 * $delay * 1e9 / $::period}] [expr {$depth - 1}] $start $finish]
 }
 
 # Open the database with its level's corner and constraints

@@ -12,12 +12,10 @@ read_db $build/5_drt.odb
 set_level_rc $level
 set_level_dont_use
 
-# Extract the routed wires and time them at both corners. Placement estimates are set first, so that the repair
-# estimates the nets it changes from placement while every other net keeps its extracted wires.
+# Extract the routed wires and time them at both corners
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_eco_before.spef
-estimate_parasitics -placement
 foreach corner $timing_corners {
     read_spef -corner $corner $build/5_eco_before.spef
 }
@@ -25,10 +23,20 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_corner_slack routed
 
-# Repair slew and capacitance with a margin, since sign-off's extraction read an SRAM output 10% above this one.
+# Repair slew and capacitance with a margin, since sign-off times the slow corner with 1.12 times the extracted
+# capacitance.
 # Then repair setup with a margin for the step to sign-off's timing, which read the routed top's worst path
 # 0.5 ns below this extraction, and hold with scan_en free, as in the earlier stages.
+# The repair estimates the nets it changes from a global route, while every other net keeps its extracted wires.
+# The guides kept from before the detailed route miss pins of some nets, so the design is routed globally again,
+# with the layers derated as in the top's global route stage.
 remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+global_route
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 15 -verbose
 set setup_margin 0.3
 set hold_margin 0.05
@@ -40,6 +48,7 @@ set_case_analysis 0 $scan_enable
 report_corner_slack repaired
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 report_cells eco
 
 # Take every signal wire off and route globally again. The detailed router cannot take up the wires of a routed
@@ -52,13 +61,8 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# Derate the layers as the top's global route does
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 file mkdir $build/reports
-tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 \
+tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 -verbose \
     -congestion_report_file $build/reports/5_eco_congestion.rpt]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
     error "no total overflow in the global router's report"
@@ -67,6 +71,14 @@ puts "FIGURE eco global route overflow: $overflow"
 if {$overflow} {
     error "the ECO's global route left an overflow of $overflow"
 }
+
+# Repair slew and capacitance again on the new global route, whose wires differ from the first. Sign-off times
+# the slow corner with 1.12 times the extracted capacitance, so the margins are 20%.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+detailed_placement
+global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 20
 global_connect
 check_placement -verbose
