@@ -2,7 +2,7 @@ P4: tile at its final outline, timed with the kit's Liberty throughout
 =====================================================================
 
 ``make tile-final`` on 8 threads, then ``signoff run signoff/txpwm_tile.toml --record``.
-The run reads the RTL of commit a6f2447, which is the RTL at freeze.
+The tile's own RTL is that of commit a6f2447, which the RTL freeze keeps unchanged.
 
 Cause
 -----

@@ -49,7 +49,7 @@ Weaknesses that remain are listed where they belong:
 
 ## RTL freeze
 
-The RTL is frozen at commit @FREEZE@ (the RTL of run P6).
+The RTL is frozen at commit 54dcaf0 (the RTL of run P6).
 After the freeze every RTL change needs a reason from a report, a review or a failing test.
 The outline at 58% tile utilization is:
 
