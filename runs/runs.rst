@@ -106,3 +106,15 @@ The record of each run is in the file that the last column names.
      - 12,244 / 6,586 / 2,404
      - 51.0% of rows (83.1% of the core with macros)
      - ``p5_top_back_end.rst``
+   * - P6
+     - 54dcaf0
+     - top (with the P4 tile)
+     - GDS, whole sign-off runs of both levels (SIGNOFF PASS), own checks pass
+     - +0.142 (sign-off, slow)
+     - 0
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - 12,508 / 6,958 / 2,467
+     - 52.2% of rows (83.3% of the core with macros)
+     - ``p6_signed_off.rst``
