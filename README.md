@@ -38,7 +38,7 @@ Run records are in `runs/`.
 ## State
 
 The design is signed off: both levels pass a whole `signoff run` in both modes at every corner (run P6), and the own checks of the targets that the command does not measure pass on the same build.
-`signoff/pending` lists no open item.
+No item is open, so the repository holds no `signoff/pending`.
 
 Weaknesses that remain are listed where they belong:
 - the mutants that no test reaches, in `tb/README.rst`;
