@@ -1,8 +1,30 @@
 P6: the signed-off design
 =========================
 
-The tile of run P4, then ``make top-final`` on 8 threads with the RTL at freeze (commit 54dcaf0), ``make handoff``, ``signoff run`` at both levels (the top with ``--record``) and the own checks of ``scripts/signoff.sh`` on the same build.
+The tile of run P4, then ``make top-final`` on 8 threads with the RTL at freeze (commit 54dcaf0), ``make handoff``, ``signoff run`` at both levels (the top with ``--record``) and the own checks.
 The tile's run was repeated on the RTL at freeze, since the top's ``levels`` check asks for a tile run on the same RTL files; its layout is that of P4.
+
+``make signoff`` then rebuilt everything from a clean checkout of commit c20a8c1 with an empty ``build/`` in 74 minutes on 8 threads.
+Its tile and top reached the same flow figures, netlists and sign-off figures as the build above, and it ended:
+
+::
+
+    PASS signoff_txpwm_tile (390 s, log build/signoff/signoff_txpwm_tile.log)
+    signoff_txpwm_tile: SIGNOFF PASS txpwm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    PASS signoff_txpwm (1063 s, log build/signoff/signoff_txpwm.log)
+    signoff_txpwm: SIGNOFF PASS txpwm: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS stage_balance_txpwm_tile (9 s, log build/signoff/stage_balance_txpwm_tile.log)
+    PASS stage_balance_txpwm (9 s, log build/signoff/stage_balance_txpwm.log)
+    PASS latency (19 s, log build/signoff/latency.log)
+    PASS routed_fanout (1 s, log build/signoff/routed_fanout.log)
+    PASS output_skew (19 s, log build/signoff/output_skew.log)
+    PASS outline (1 s, log build/signoff/outline.log)
+    PASS flat_timing (163 s, log build/signoff/flat_timing.log)
+    PASS scan_flush (283 s, log build/signoff/scan_flush.log)
+    PASS reset_xcheck (21 s, log build/signoff/reset_xcheck.log)
+    SIGN-OFF PASS
+
+The record check compared both levels with ``runs/signoff.csv`` there, and passed.
 
 Flow figures of the top
 -----------------------
@@ -83,17 +105,17 @@ Sign-off
 
 The tile's run on the same RTL ended ``SIGNOFF PASS txpwm_tile: 27 passed`` with +0.213 ns setup and +0.065 ns hold.
 
-Own checks on the same build:
+Own checks of the ``make signoff`` run:
 
 ::
 
     PASS limit: latency 10 edges, at most 16 allowed
     PASS fanout: 1686 registers, largest fanout 8 sinks, at most 32 allowed
-    PASS skew-late: 0.312 ns across 608 registers at slow (2.535 ns at channel 4 bit 9 to 2.847 ns at channel 22 bit 18), at most 0.5 ns allowed
+    PASS skew-late: 0.400 ns across 608 registers at slow (2.494 ns at channel 30 bit 8 to 2.894 ns at channel 22 bit 18), at most 0.5 ns allowed
     PASS utilization: 57.7% of the tile's core (297919 um2 of standard cells in 22774 instances, ...), 58% +- 1 point accepted
     PASS channels: channels of {29.76 29.76 29.76} um between the 4 tiles, west to east, at most 30 um allowed
     PASS aspect: die 2998.08 x 1198.26 um, 2.502:1 east-west, 2.4 to 2.6 accepted
-    PASS stage-sram-data: 92.0% of the period (at most 100%), logic depth 1
+    PASS stage-sram-data: 89.4% of the period (at most 100%), logic depth 2
     SCAN FLUSH PASS
     RESET XCHECK PASS
     FLAT TIMING PASS
@@ -115,7 +137,7 @@ Own checks on the same build:
      - none
    * - Output skew, slow (ns)
      - not measured
-     - 0.312
+     - 0.400
    * - Logic cells, buffers
      - 12,244, 6,586
      - 12,508, 6,958
@@ -124,3 +146,4 @@ The flat timing script first failed on this build, on 16 unloaded SRAM outputs t
 The unloaded outputs carry no load, and the ``fire`` budget moved because ``sta`` without the database counts the tile flops into the SDC's mean clock arrival, while the top's own sign-off, which skips macros there, passes the same port.
 The script now leaves both to each level's sign-off, and says so in its output.
 The typical corner is not judged by flat timing, and the gate-level simulations check no timing.
+An earlier reading of the own checks on the database before the ECO's second slew repair gave 0.312 ns of output skew at slow and 92.0% for the SRAM read; the figures above are those of the final database.

@@ -10,7 +10,7 @@ The picture shows the routed top level of run P6: the waveform and carrier SRAMs
 
 ## Targets and results
 
-Figures come from run P6: `make top-final` on the tile of run P4 and the RTL at freeze, then `signoff run` at both levels (SIGNOFF PASS at each) and the own checks of `scripts/signoff.sh` on the same build.
+Figures come from run P6: `make signoff` from a clean checkout of commit c20a8c1 (RTL frozen at 54dcaf0), which rebuilt both levels to GDS, ran `signoff run` at both levels (SIGNOFF PASS at each) and the own checks on the same build, and ended `SIGN-OFF PASS`.
 Timing is sign-off's, with extracted parasitics, 5% OCV and the kit's slow (1.08 V, 125 C) and fast corners.
 Run records are in `runs/`.
 
@@ -21,9 +21,9 @@ Run records are in `runs/`.
 | Flat timing across the tiles | met | | met at slow and fast in `func` and `shift`: +0.052 ns setup at slow and +0.024 ns hold at fast between registers, +0.142 ns hold into and +0.181 ns out of the tiles at fast | `scripts/flat_timing.sh` |
 | Throughput | 8 intervals per cycle, 1.08 G channel-intervals per second | | 8.000 intervals per cycle, 1.080 G per second | bench run `test=workload` |
 | Latency, read-address register to block output register | at most 16 cycles, identical for every channel and interval | | 10 cycles for all 608 output bits, traced in the final netlists | `scripts/latency.tcl` |
-| Stage balance, routed | every lane stage 60% to 100% of the period | 76.7% to 84.0% | SRAM read 92.0%, tile crossings 18.9% and 40.3% (listed apart) | `scripts/stage_balance.tcl` |
+| Stage balance, routed | every lane stage 60% to 100% of the period | 76.7% to 84.0% | SRAM read 89.4%, tile crossings 18.9% and 40.3% (listed apart) | `scripts/stage_balance.tcl` |
 | Fanout of tile registers after routing | at most 32 sinks | at most 8 | | `scripts/routed_fanout.tcl` |
-| Output skew across the 608 output registers | at most 0.5 ns | | 0.312 ns slow, 0.192 ns typical, 0.149 ns fast | `scripts/output_skew.sh` |
+| Output skew across the 608 output registers | at most 0.5 ns | | 0.400 ns slow, 0.211 ns typical, 0.126 ns fast | `scripts/output_skew.sh` |
 | Tile utilization | 58% | 57.7% after routing | | `scripts/outline.tcl` |
 | Channels between tiles | at most 30 um | | 29.76 um | `scripts/outline.tcl` |
 | Outline | about 2.5:1, long side east-west | 724.80 x 729.54 um | 2998.08 x 1198.26 um, 2.50:1 | `scripts/outline.tcl` |
@@ -102,4 +102,4 @@ This runs `scripts/ci.sh`: `signoff run --only lock,design,bench,mutants,coverag
 | `make signoff` | every level rebuilt to GDS, then `signoff run` at each level and the own checks (`scripts/signoff.sh`) |
 | `python3 model/gen_cases.py` | the bench's vector cases in `tests/cases/` |
 
-`make signoff` takes about @SIGNOFF_TIME@ on 8 threads and writes its verdicts to `build/signoff/summary.txt`.
+`make signoff` took 74 minutes on 8 threads from an empty `build/` (run P6) and writes its verdicts to `build/signoff/summary.txt`.
