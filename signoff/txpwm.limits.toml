@@ -73,3 +73,7 @@ min = 8.0
 figure = "channel_intervals_per_ns"
 value = "bench_intervals_per_cycle / period_ns"
 min = 1.08
+
+[[goal]]
+figure = "die_area_um2"
+max = 3592500
