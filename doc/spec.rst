@@ -255,6 +255,11 @@ The point value ``e_prev`` is read in stage 1 and written at the end of stage 2.
 The selector state is read in stage 4 and written at the end of stage 6, so round-robin service with ``S >= 3`` needs no bypass, which both legal sizes meet.
 The stage split follows the logic depth measured at the slow corner, so that every lane stage uses 60% to 100% of the period.
 
+The two tile crossings are not lane stages.
+Each is a register-to-register wire between the levels: from the top's SRAM data register to the tile input register, and from the tile output register to the block output register in the south strip.
+They cannot take lane logic, because the tile boundary must stay a registered interface on both sides so that the tile is timed and signed off alone with fixed port budgets, and because each crossing already spends most of its delay on the wire through the interface strip or across the tile's south edge.
+So the stage-balance figure covers lane stages 1 to 6 and the SRAM read, and the two crossings are reported apart with their own path delay.
+
 Register replication
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -335,8 +340,12 @@ The floorplan follows the data flow from north to south.
 
 Each lane's two SRAMs stand in a column above the lane.
 The tile outline follows from 58% utilization of its routed cells, and the die from the tiles, SRAM rows and strips, at about 2.5:1.
-The floorplan script solves for the tile's width and height that put the die at 2.5:1 for the tile's area, so growth of the tile goes into both its width and its height.
-The tile's core is sized at 51.5% of its cells after the scan swap, because port buffers, timing repair and the clock tree add about 12% to the cell area before the tile is routed.
+The tile's core was sized at 51.5% of its cells after the scan swap, because port buffers, timing repair and the clock tree add about 12% to the cell area before the tile is routed.
+For a tile die of area ``A`` and width ``w``, the top is ``4w + 99.6`` um wide (three 30 um channels and two 4.8 um margins) and ``A/w + 470.08`` um high (the strips and SRAM rows), and setting the width to 2.5 times the height gives a quadratic in ``w``.
+The result was snapped to the site and row grid and frozen at RTL freeze.
+
+The floorplan stages of both levels lay out these frozen sizes as fixed numbers, and the pins follow from them.
+Each stage prints the utilization of its rows and stops when the netlist no longer fits: the tile above 60% at floorplan (51.5% at freeze, and the tree and repair added 6.2 points up to routing), and the top above 40% of its strips' rows (32.0% at freeze, 52.2% after routing).
 
 .. list-table:: Outline at RTL freeze (run P4)
    :header-rows: 1

@@ -196,17 +196,14 @@ if {$level eq "txpwm_tile"} {
         }
         set core [$block getCoreArea]
         set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-        set setting [flow_setting CORE_UTILIZATION]
 
-        # Accept 50% to 57% in a placed tile. The floorplan sizes the core at 51.5% of the cells after the scan
-        # swap, so that the routed tile stands at 58% once the tree and repairs are in, and snaps it to the site
-        # and row grid, which moves it by less than half a point. Port buffers and design repair in placement then
-        # add about three points.
+        # Accept 50% to 57% in a placed tile. The frozen core holds the cells at 51.5% after the scan swap, so
+        # that the routed tile stands at 58% once the tree and repairs are in. Port buffers and design repair in
+        # placement add about three points.
         set low 50.0
         set high 57.0
-        result utilization [expr {$setting == 51.5 && $utilization >= $low && $utilization <= $high}] \
-            [format "%.1f%% of the core (accepted %.0f%% to %.0f%%), CORE_UTILIZATION %s (51.5 planned)" \
-                $utilization $low $high $setting]
+        result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+            [format "%.1f%% of the core (accepted %.0f%% to %.0f%%)" $utilization $low $high]
     }
 }
 

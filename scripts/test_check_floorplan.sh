@@ -94,7 +94,7 @@ spoil high_shape layers
 spoil high_wire layers
 spoil_setting routing_setting layers MAX_ROUTING_LAYER TopMetal1
 if [[ $level == txpwm_tile ]]; then
-    spoil_setting utilization_setting utilization CORE_UTILIZATION 58
+    spoil extra_cells utilization
 else
     spoil rotated_macro orientation
     spoil halo_intrusion keepouts

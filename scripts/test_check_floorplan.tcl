@@ -102,6 +102,14 @@ switch $mutation {
         $inst setLocation [$box xMin] [expr {[$box yMin] - 2000}]
         puts "Moved [$inst getName] below [$macro getName]"
     }
+    extra_cells {
+        # Add 2,000 unplaced scan flops, about 19% of the tile's core
+        set master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+        for {set index 0} {$index < 2000} {incr index} {
+            odb::dbInst_create $block $master spoil_extra_$index
+        }
+        puts "Added 2000 [$master getName] cells"
+    }
     default {
         error "unknown mutation $mutation"
     }

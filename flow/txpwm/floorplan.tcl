@@ -14,7 +14,7 @@ read_libraries $level slow
 read_verilog $build/1_synth.v
 link_design $level
 read_sdc $::env(SDC_FILE)
-set_level_rc $level
+set_level_rc $level slow
 report_cells synthesis
 
 # Give every tie load its own tie cell; synthesis leaves one driving them all
@@ -29,18 +29,20 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 }
 report_cells floorplan
 
-# Stack the strips north to south over a row of tiles
+# Lay out the frozen die over the frozen tile
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tile_master [[ord::get_db] findMaster txpwm_tile]
 set sram [[ord::get_db] findMaster $sram_master]
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
-set channel [snap_down $tile_channel 0.48]
-set die_width [expr {2 * $top_margin_x + $tile_count * $tile_width + ($tile_count - 1) * $channel}]
-set stack_height [expr {$south_strip + $tile_height + $interface_strip + 2 * $sram_height + $sram_row_gap + $north_strip}]
-set core_height [snap [expr {$stack_height - 2 * $top_margin_y}] 3.78]
-set die_height [expr {$core_height + 2 * $top_margin_y}]
+if {abs($tile_width - $tile_die_width) > 1e-3 || abs($tile_height - $tile_die_height) > 1e-3} {
+    error [format "the tile view is %.2f x %.2f um, not the frozen %.2f x %.2f um" \
+        $tile_width $tile_height $tile_die_width $tile_die_height]
+}
+set channel $tile_channel
+set die_width $top_die_width
+set die_height $top_die_height
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $top_margin_x $top_margin_y [expr {$die_width - $top_margin_x}] [expr {$die_height - $top_margin_y}]]
@@ -266,11 +268,22 @@ foreach port [get_ports *] {
 set_io_pin_constraint -pin_names $north_pins -region top:*
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.96
 
-# Report the outline against the aspect ratio target
+# Report the outline
 set die [$block getDieArea]
-puts [format "FIGURE top die: %.1f x %.1f um, aspect ratio %.2f:1 (target %.1f:1); tiles %.1f x %.1f um, channels %.2f um" \
+puts [format "FIGURE top die: %.2f x %.2f um, aspect ratio %.2f:1; tiles %.2f x %.2f um, channels %.2f um" \
     [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] [expr {double([$die dx]) / [$die dy]}] \
-    $top_aspect_ratio $tile_width $tile_height $channel]
+    $tile_width $tile_height $channel]
 report_utilization
+
+# Stop when the cells no longer fit the strips. The clock tree, repair and hold buffers took the top from 32.0%
+# of the rows here to 52.2% after routing in the signed-off run, so above 40% here the routed top would pass
+# 60%, beyond anything that this top has routed.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+check_floorplan_utilization $cell_area 40.0 "which leaves too little room for the tree and repair"
 
 write_db $build/2_1_floorplan.odb

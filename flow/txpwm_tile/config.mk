@@ -25,9 +25,7 @@ export SYNTH_ARGS = -noabc
 export REMOVE_ABC_BUFFERS = 1
 
 # Own stages from the floorplan on; the Makefile hands these to openroad
-# Size the core at 51.5% of the cells after the scan swap. Repair and the clock tree add about 12% to the cell
-# area, so the routed tile then stands at the specification's 58%.
-export CORE_UTILIZATION = 51.5
+# The floorplan stage lays out the frozen die of the specification (Floorplan); no utilization setting sizes it
 # Route signals on Metal2 to Metal4 and leave Metal5 to the grid that the top lands on
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4

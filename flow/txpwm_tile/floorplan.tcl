@@ -14,7 +14,7 @@ read_libraries $level slow
 read_verilog $build/1_synth.v
 link_design $level
 read_sdc $::env(SDC_FILE)
-set_level_rc $level
+set_level_rc $level slow
 report_cells synthesis
 
 # Give every tie load its own tie cell; synthesis leaves one driving them all
@@ -46,25 +46,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Size the core at the target utilization and shape the die for the top's aspect ratio
-set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
-set die_area $core_area
-foreach pass {1 2 3 4} {
-    set die_width [lindex [tile_shape $die_area] 0]
-    set core_width [expr {$die_width - 2 * $tile_margin_x}]
-    set die_area [expr {$die_width * ($core_area / $core_width + 2 * $tile_margin_y)}]
-}
-set core_width [snap $core_width 0.48]
-set core_height [snap [expr {$core_area / $core_width}] 3.78]
-set die_width [expr {$core_width + 2 * $tile_margin_x}]
-set die_height [expr {$core_height + 2 * $tile_margin_y}]
-puts [format "Core of %.0f um2 for %.0f um2 of cells with scan flops at %s%%" $core_area $cell_area $::env(CORE_UTILIZATION)]
+# Lay out the frozen die
+set die_width $tile_die_width
+set die_height $tile_die_height
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $tile_margin_x $tile_margin_y [expr {$die_width - $tile_margin_x}] [expr {$die_height - $tile_margin_y}]]
 make_level_tracks
 set_level_routing
 report_outline
+
+# Stop when the cells no longer fit. The clock tree, repair and hold buffers took the tile from 51.5% here to
+# 57.7% after routing in the signed-off run, and the tile has routed clean at up to 65.7%, so 60% here is the
+# most that still leaves that growth room.
+check_floorplan_utilization $cell_area 60.0 "which leaves too little room for the tree and repair"
 
 # Spread each lane's inputs over the north edge above the lane, with clock, reset, scan and configuration
 # between the lanes; each in_ bus holds one slice a lane
