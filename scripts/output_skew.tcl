@@ -2,7 +2,8 @@
 
 # Run from the project's root, one corner per session (scripts/output_skew.sh runs all three):
 #   SKEW_CORNER=slow openroad -exit -no_init scripts/output_skew.tcl
-# SKEW_DB and SKEW_SPEF name other files than build/txpwm/6_final.odb and build/txpwm/6_final.spef.
+# SKEW_DB and SKEW_SPEF name other files than build/txpwm/6_final.odb and build/txpwm/6_final_@CORNER@.spef,
+# where @CORNER@ stands for the corner.
 # SKEW_SPEF=none takes placement estimates, and SKEW_CLOCKS=ideal keeps the clocks ideal, for a database
 # without its clock tree. SKEW_SDC names other constraints than constraints/txpwm_func.sdc, and
 # SKEW_TILE_ABSTRACT another folder of tile timing views than build/txpwm_tile/abstract.
@@ -41,7 +42,7 @@ if {$corner ni {slow typ fast}} {
     finish
 }
 set database [setting SKEW_DB build/txpwm/6_final.odb]
-set spef [setting SKEW_SPEF build/txpwm/6_final.spef]
+set spef [string map [list @CORNER@ $corner] [setting SKEW_SPEF build/txpwm/6_final_@CORNER@.spef]]
 set clocks [setting SKEW_CLOCKS propagated]
 set sdc [setting SKEW_SDC constraints/txpwm_func.sdc]
 if {![info exists ::env(NUM_CORES)]} {

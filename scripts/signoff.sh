@@ -39,7 +39,7 @@ done
 
 # Run the own checks of targets that the command does not measure
 for level in txpwm_tile txpwm; do
-  run_check "stage_balance_$level" env STAGE_DB=build/$level/6_final.odb STAGE_SPEF=build/$level/6_final.spef \
+  run_check "stage_balance_$level" env STAGE_DB=build/$level/6_final.odb STAGE_SPEF=build/$level/6_final_slow.spef \
     NUM_CORES="$cores" openroad -exit -no_init scripts/stage_balance.tcl
 done
 

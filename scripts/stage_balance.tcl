@@ -2,7 +2,7 @@
 
 # Run from the project's root on a placed or routed database of either level:
 #   STAGE_DB=build/txpwm_tile/3_dpl.odb openroad -exit -no_init scripts/stage_balance.tcl
-#   STAGE_DB=build/txpwm_tile/6_final.odb STAGE_SPEF=build/txpwm_tile/6_final.spef openroad -exit -no_init scripts/stage_balance.tcl
+#   STAGE_DB=build/txpwm_tile/6_final.odb STAGE_SPEF=build/txpwm_tile/6_final_slow.spef openroad -exit -no_init scripts/stage_balance.tcl
 # Each stage is named by the registers that close it. The tile's lane stages must take 60% to 100% of the
 # period; the top's SRAM read and tile crossings are listed apart and must stay within the period.
 

@@ -6,13 +6,20 @@ cd "$(dirname "$0")/.."
 
 # Take the routed top and its parasitics; a second argument of none takes placement estimates
 good_db=${1:-build/txpwm/6_final.odb}
-good_spef=${2:-build/txpwm/6_final.spef}
+good_spef=${2:-build/txpwm/6_final_@CORNER@.spef}
 work=build/own_checks/skew_test
 mkdir -p "$work"
 export NUM_CORES=${NUM_CORES:-3}
 failures=0
 
-for file in "$good_db" $( [[ $good_spef != none ]] && echo "$good_spef" ); do
+# Take the parasitics of each corner, @CORNER@ standing for its name
+spef_files=()
+if [[ $good_spef != none ]]; then
+    for corner in slow typ fast; do
+        spef_files+=("${good_spef//@CORNER@/$corner}")
+    done
+fi
+for file in "$good_db" "${spef_files[@]}"; do
     if [[ ! -f $file ]]; then
         echo "FAIL: no file $file"
         exit 1
@@ -23,8 +30,10 @@ done
 cp "$good_db" "$work/good.odb"
 spef=none
 if [[ $good_spef != none ]]; then
-    cp "$good_spef" "$work/good.spef"
-    spef=$work/good.spef
+    for corner in slow typ fast; do
+        cp "${good_spef//@CORNER@/$corner}" "$work/good_$corner.spef"
+    done
+    spef=$work/good_@CORNER@.spef
 fi
 
 # Run the three corners; keep the output and exit code

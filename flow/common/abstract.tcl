@@ -10,9 +10,9 @@ set source $::env(VIEW_SOURCE)
 # Open the routed level with its extracted wires and propagated clocks, or the placed one with estimates
 read_libraries $level $corner
 read_db $build/$source.odb
-set_level_rc $level
+set_level_rc $level $corner
 if {$source eq "6_final"} {
-    read_spef $build/6_final.spef
+    read_spef $build/6_final_$corner.spef
     set ::clock_tree_built 1
 } else {
     estimate_parasitics -placement

@@ -27,7 +27,7 @@ result sdc [expr {![llength $unmatched]}] \
     "[llength $unmatched] constraint objects match nothing[expr {[llength $unmatched] ? ": [lrange $unmatched 0 4]" : ""}]"
 
 # Check that every endpoint is constrained and every register clocked
-set_level_rc $level
+set_level_rc $level slow
 estimate_parasitics -placement
 tee -variable setup_log {check_setup -verbose}
 set warnings [regexp -all -inline -line {^Warning: .*$} $setup_log]

@@ -28,6 +28,35 @@ proc open_clocked_stage {database parasitics} {
     puts "Opened $database at the corners $::timing_corners with $::env(SDC_FILE), clocks propagated"
 }
 
+# Extract the routed wires as sign-off does and read them at each corner: the platform's OpenRCX rules, the
+# technology LEF's cut resistances, which the estimates' settings overwrite in the database, and the nominal
+# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. Writes NAME.spef and NAME_CORNER.spef.
+proc read_extracted_parasitics {name} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $name.spef
+
+    # Copy the SPEF for each corner with its capacitance unit scaled
+    set input [open $name.spef]
+    set text [read $input]
+    close $input
+    dict for {corner scale} $::capacitance_scale {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "no '*C_UNIT 1 PF' line in $name.spef"
+        }
+        set output [open ${name}_$corner.spef w]
+        puts -nonewline $output $scaled
+        close $output
+    }
+    foreach corner $::timing_corners {
+        read_spef -corner $corner ${name}_$corner.spef
+    }
+}
+
 # Print setup and hold WNS and TNS of each corner
 proc report_corner_slack {title} {
     foreach corner $::timing_corners {

@@ -13,12 +13,7 @@ set_level_rc $level
 set_level_dont_use
 
 # Extract the routed wires and time them at both corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_eco_before.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $build/5_eco_before.spef
-}
+read_extracted_parasitics $build/5_eco_before
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_corner_slack routed

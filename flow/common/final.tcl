@@ -27,14 +27,8 @@ foreach lib [[ord::get_db] getLibs] {
 puts "Cells left out of the netlist: $physical_only"
 write_verilog -remove_cells $physical_only $build/6_final.v
 
-# Extract the routed wires with the platform's OpenRCX rules. They hold one nominal model, so both corners
-# read the same SPEF.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $build/6_final.spef
-}
+# Extract the routed wires for each corner
+read_extracted_parasitics $build/6_final
 
 # Read the SDC after the parasitics, so the port budgets count from the extracted clock arrival
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 # IHP SG13G2 set-up
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set stdcell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set stdcell_lib_dir $platform_dir/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_1P_256x16_c2_bm_bist
 set tile_abstract build/txpwm_tile/abstract
@@ -26,8 +26,8 @@ proc read_technology {level} {
 }
 
 # Read one corner's Liberty; sessions hold one corner each.
-# The kit's Liberty is read at every stage, as sign-off reads it: the platform's older copy reads about 0.27 ns
-# faster on the tile's placed paths.
+# The standard cells come from the platform's copy of the kit's Liberty, which sign-off reads. The kit's own
+# newer copy gives input capacitance ranges and reads up to 0.27 ns slower at the slow corner.
 proc read_libraries {level corner} {
     set stdcell_lib [dict get {
         slow sg13g2_stdcell_slow_1p08V_125C.lib
@@ -57,7 +57,7 @@ proc set_level_dont_use {} {
 # capacitance and the vias a tenth of the LEF's resistance. The top routes its long nets on Metal5, and its global
 # route then read a register read path 1.2 ns faster than the extracted wires did, so the top takes Metal4's
 # capacitance for Metal5 and the LEF's via resistances.
-proc set_level_rc {level} {
+proc set_level_rc {level {corner ""}} {
     source $::platform_dir/setRC.tcl
     if {$level eq "txpwm"} {
         set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.66454E-04
@@ -67,14 +67,34 @@ proc set_level_rc {level} {
         set_layer_rc -via TopVia1 -resistance 4.0E-3
         set_layer_rc -via TopVia2 -resistance 2.2E-3
     }
+
+    # Scale the capacitance of each corner as sign-off scales its extracted wires
+    set tech [ord::get_db_tech]
+    foreach scene [sta::scenes] {
+        set scale [dict get $::capacitance_scale [expr {$corner eq "" ? $scene : $corner}]]
+        set handle [sta::find_scene $scene]
+        foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+            set layer [$tech findLayer $name]
+            set_layer_rc -layer $name -corner $scene \
+                -resistance [expr {[est::layer_resistance $layer $handle] * 1e-9}] \
+                -capacitance [expr {[est::layer_capacitance $layer $handle] * 1e6 * $scale}]
+        }
+        set_wire_rc -signal -corner $scene -resistance [expr {[est::wire_signal_resistance $handle] * 1e-9}] \
+            -capacitance [expr {[est::wire_signal_capacitance $handle] * 1e6 * $scale}]
+        set_wire_rc -clock -corner $scene -resistance [expr {[est::wire_clk_resistance $handle] * 1e-9}] \
+            -capacitance [expr {[est::wire_clk_capacitance $handle] * 1e6 * $scale}]
+    }
 }
+
+# Sign-off's capacitance of each corner against the extraction rules' nominal figures
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # Open a stage's database with its corner, constraints and wire model
 proc open_stage {level database {corner slow}} {
     read_libraries $level $corner
     read_db $database
     read_sdc $::env(SDC_FILE)
-    set_level_rc $level
+    set_level_rc $level $corner
     puts "Opened $database at the $corner corner with $::env(SDC_FILE)"
 }
 
