@@ -2,65 +2,536 @@ Tethys-TXPWM integration notes
 ==============================
 
 ``txpwm`` is delivered as a hard block for the pulser chip's top level.
-These notes cover what you need to place it, connect it and close timing around it.
-The ports and registers are described in the interface description (Tethys-TXPWM interface).
+It is a rectangle of 2998.08 by 1198.26 um with four routed tiles and 16 SRAM macros inside, one supply pair, two asynchronous clocks and 21 scan chains.
+The ports and registers are described in the interface description (Tethys-TXPWM interface), and the function in the specification (Tethys-TXPWM specification).
+
+Every figure below comes from run P6, the ``make signoff`` run of a clean checkout that gave SIGNOFF PASS at both levels, unless a table says otherwise.
+Positions are in um from the lower left corner of the block in its delivered orientation (R0), times in ns.
 
 Views
 -----
 
-``make handoff`` builds every view of both levels from the repository and the installed tools and copies them to ``build/handoff/LEVEL/``.
+``make handoff`` builds the views of both levels from the repository and the installed tools and copies them to ``build/handoff/LEVEL/``.
 ``make signoff`` builds the same views and then runs the sign-off of both levels.
+You integrate the top, ``txpwm``.
+The tile's folder, ``build/handoff/txpwm_tile/``, holds the same views of ``txpwm_tile``, which you need only to analyze the top flat or to run LVS from netlists, since the top's netlist instantiates the tile four times.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 20 33 33
 
    * - View
-     - File in ``build/handoff/LEVEL/``
-     - Source
+     - File in ``build/handoff/txpwm/``
+     - Use it for
+     - Do not use it for
    * - Layout
-     - ``LEVEL.gds``
-     - the routed database, streamed with the kit's cell GDS (and, for the top, the SRAM and tile GDS)
+     - ``txpwm.gds``
+     - Chip assembly, DRC and LVS. It holds the routed top with the kit's cells, the SRAM layout and the routed tile.
+     - Density checks before your fill. It contains no metal fill and nothing on TopMetal2, so your fill step must cover the block's area.
    * - Abstract
-     - ``LEVEL.lef``
-     - ``write_abstract_lef`` on the routed database
-   * - Timing views at slow, typical and fast
-     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - ``write_timing_model`` on the routed database with its extracted wires, one corner a session, from an SDC without driving cells
+     - ``txpwm.lef``
+     - Floorplan, placement and routing of the chip. It gives the outline, the signal pins on Metal2, the supply pins on TopMetal1 and the obstructions on Metal1 to TopMetal1.
+     - Antenna checks. It carries no antenna figures, so your router cannot see the gates behind the block's input pins (see Placement and routing).
+   * - Timing views
+     - ``txpwm_slow.lib``, ``txpwm_typ.lib``, ``txpwm_fast.lib``
+     - Chip timing in functional mode, one view for each corner of your analysis. Each was written by ``write_timing_model`` from the routed top with its extracted wires, in a session that held its corner alone, so its clock-to-output is that corner's.
+     - Scan shift, since they were written in functional mode with ``scan_en`` and ``scan_mode`` at 0. Clock tree balancing, because the clock tree path of ``clk`` (0.930 to 3.334 ns at slow) counts the tile clock pins as sinks without the tile's insertion. Take the insertion from Clocks.
    * - Netlist
-     - ``LEVEL.v``
-     - the routed database, without fill and antenna cells
+     - ``txpwm.v``
+     - LVS, gate-level simulation and flat timing together with ``txpwm_tile.v``. It is written from the routed database and includes the decap, fill and antenna diode cells.
+     - Simulation or timing on its own, since ``txpwm_tile`` is a black box in it.
    * - Parasitics
-     - ``LEVEL.spef``
-     - OpenRCX with the platform's rules (one nominal extraction)
-   * - Constraints by mode
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - ``constraints/``
+     - ``txpwm_slow.spef``, ``txpwm_typ.spef``, ``txpwm_fast.spef``
+     - Flat timing with the netlist at the matching corner. They are sign-off's extraction with the kit's OpenRCX rules, with the capacitance scaled by 1.12 for slow (max RC) and by 0.88 for fast (min RC).
+     - Resistance spread, since the rules hold one nominal model and all three files carry the same resistances.
+   * - Constraints
+     - ``txpwm_func.sdc``, ``txpwm_shift.sdc``
+     - Timing the block with its netlist and parasitics of the same run. They are exported from a timing session, with the reference pin of each port budget written out, so they source no file of the sign-off installation.
+     - Another run's layout, because the reference pin is the register nearest the mean clock arrival of this run's tree.
+   * - Reports
+     - ``reports/``
+     - The record of what was checked: sign-off's report of each level with its timing reports by mode and corner, and the project's checks (latency, stage balance, fanout, output skew, outline, flat timing, scan flush, reset check).
+     - A substitute for your chip-level checks.
+   * - Manifest
+     - ``manifest.txt``
+     - Checking that the views you hold come from one build. It lists each delivered file with its checksum and the commit it was built from.
+     -
 
-Each timing view is written in an openroad session of its own.
-With several corners loaded, every view takes the slow corner's clock-to-output, which hides hold misses at the level above.
-The top reads the tile's views when it builds its clock tree, so that the tile's own insertion delay (about 1.2 ns at the slow corner) is allowed for.
+Placement and routing
+---------------------
 
-Placement
----------
+The block's long side runs east-west.
+Clocks, resets, APB, ``fire`` and the scan pins are on the north edge.
+``tx_code`` leaves the south edge with channel 0 at the west end, each channel's 19 bits below its own output registers, so the driver array can abut.
 
-The block is a rectangle of about 2.5:1 with its long side east-west.
-Clocks, resets, APB, ``fire`` and scan pins are on the north edge.
-``tx_code`` leaves the south edge, channel 0 at the west end, each channel's 19 bits below its own output registers, so the driver array can abut.
-TopMetal2 is free over the whole block.
-The block's supply pins are TopMetal1 straps.
+Every signal pin is a Metal2 rectangle of 0.20 by 0.72 um at the die edge, with the north pins at least 0.96 um apart.
+The pin placer sets the north positions, so they can move between runs, and you should take them from the delivered abstract.
+``apb_pwdata[31:16]`` and ``apb_paddr[1:0]`` connect to nothing inside the block, and ``apb_prdata[31:16]`` are driven to 0.
 
-Clocks and resets
------------------
+.. list-table:: Signal pins (run P6, from the abstract)
+   :header-rows: 1
+   :widths: 12 10 44 10 24
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - x (um)
+   * - North
+     - Metal2
+     - ``apb_paddr[11:2]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[15:0]``, ``apb_prdata[15:0]``, ``apb_pready``, ``apb_pslverr``, ``fire``, ``rst_n``, ``preset_n``, ``pclk``
+     - 51
+     - 1475.52 to 1523.52
+   * - North
+     - Metal2
+     - ``clk``
+     - 1
+     - 2804.16
+   * - North
+     - Metal2
+     - ``scan_mode``, ``scan_en``
+     - 2
+     - 2611.20, 2612.16
+   * - North
+     - Metal2
+     - ``scan_in[4t+3:4t]`` of tile ``t``
+     - 16
+     - 361.92 to 368.64, 1116.48 to 1123.20, 1871.04 to 1877.76, 2625.60 to 2632.32
+   * - North
+     - Metal2
+     - ``scan_in[20:16]``
+     - 5
+     - 2975.04 to 2978.88
+   * - North
+     - Metal2
+     - ``scan_out[20:0]``
+     - 21
+     - 16.32 to 35.52
+   * - North
+     - Metal2
+     - ``apb_prdata[31:16]``, always 0
+     - 16
+     - 1.92 to 36.48
+   * - North
+     - Metal2
+     - ``apb_pwdata[31:16]`` and ``apb_paddr[1:0]``, not read
+     - 18
+     - 2979.84 to 2996.16
+   * - South
+     - Metal2
+     - ``tx_code[19c+18:19c]`` of channel ``c``, bit 0 at the west, 4.32 to 4.80 um apart
+     - 608
+     - 17.28 to 100.80 for channel 0, 2897.28 to 2980.80 for channel 31
+   * - None
+     - TopMetal1
+     - ``VDD``, ``VSS`` (see Power)
+     - 
+     - 
+
+The abstract's obstructions cover Metal1 to TopMetal1 over the whole outline except strips of 1.8 um at the west and east ends, which hold no metal of the block.
+Reach the pins from outside the outline.
+
+.. list-table:: Layers over the block
+   :header-rows: 1
+
+   * - Layer
+     - Used in the block for
+     - Chip routing over the block
+   * - Metal1
+     - cell rails and cells
+     - not allowed
+   * - Metal2 to Metal4
+     - signals of the top and the tiles, and the tiles' Metal4 straps
+     - not allowed
+   * - Metal5
+     - signals of the top, the tiles' supply straps and the SRAM supply stripes
+     - not allowed
+   * - TopMetal1
+     - the supply straps, which are the block's supply pins
+     - not allowed, except TopVia2 landings on the straps
+   * - TopMetal2
+     - nothing
+     - allowed, for signals and for your supply grid
+
+The abstract has no antenna figures, so a long chip wire into a block input can break the antenna rule in the GDS while your router's check passes.
+Put an ``sg13g2_antennanp`` diode beside each block input and beside each gate that a block output drives before global routing, or run the kit's antenna deck on the chip's GDS.
+
+Power
+-----
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``.
+The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and the tiles' supplies are joined to them inside the block.
+The supply pins are the top's TopMetal1 straps, which run north-south over the whole height.
+They stand in pairs, 13 pairs to a tile pitch, with one pair over each channel between tiles.
+
+.. list-table:: TopMetal1 straps (``flow/txpwm/pdn.tcl``, run P6)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Width
+     - 5.00 um
+   * - Gap between ``VSS`` and ``VDD`` of a pair
+     - 2.00 um, ``VSS`` to the west
+   * - Pitch of the pairs
+     - 58.04 um, the tile pitch of 754.56 um divided by 13
+   * - First pair
+     - ``VSS`` centred at x = 42.00, ``VDD`` at x = 49.00
+   * - Pairs over the whole height
+     - 51, ``VSS`` from y = 3.15 to 1194.70, ``VDD`` from y = 3.56 to 1195.11
+   * - Short straps at the west and east ends of the SRAM rows
+     - ``VDD`` at x = 19.66 to 24.66 and 2976.82 to 2981.82, ``VSS`` at x = 2967.70 to 2972.70, each from y = 835 to 1127
+   * - Sheet resistance used by the IR analysis
+     - 0.021 ohm per square, so 4.2 mohm per um of strap
+
+Run your TopMetal2 grid east-west across the block, which is the kit's preferred direction for that layer, and land it with TopVia2 on each strap of the same net that it crosses.
+Keep 5 um between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um.
+That is the kit's rule TM2.bR (layout rules, TopMetal2), one of its recommended rules, which a DRC run without the recommended set does not check.
+It binds your straps and rings above the block, because the block has no TopMetal2.
+
+The static drop limit of the specification is 2% per rail for the block, shared out as 1% in the top and 1% in the tile, since their drops add.
+
+.. list-table:: Static IR drop (sign-off's ``ir`` check, run P6)
+   :header-rows: 1
+
+   * - Rail
+     - Top, limit 1%
+     - Tile, limit 1%
+     - Block
+   * - ``VDD``
+     - 0.20% (2.45 mV)
+     - 0.06% (0.76 mV)
+     - 0.27%
+   * - ``VSS``
+     - 0.09% (1.03 mV)
+     - 0.05% (0.65 mV)
+     - 0.14%
+
+The analysis holds 1.20 V on ``VDD`` and 0 V on ``VSS`` over the whole of each TopMetal1 pin shape (53 of ``VDD``, 52 of ``VSS``), at the typical corner.
+The load is the power of the bench's sustained workload at 7.408 ns, 105.6 mW in all (about 88 mA on each rail), with each tile counted at 16.87 mW, the figure of the tile's sign-off run.
+The tile's drop is analyzed the same way from its Metal5 straps.
+Your package, your grid down to the TopVia2 landings and the straps between your landings are outside this budget, so budget them apart.
+The block was timed at 1.08 V in its slow corner with no drop applied, so the lowest supply at the straps, less the block's 2%, should stay at or above 1.08 V.
+
+Clocks
+------
 
 ``clk`` (135 MHz) and ``pclk`` (50 MHz) are asynchronous, and the block synchronizes between them itself.
-Time ``fire`` to ``clk`` with 3.3 ns of outside delay, the APB ports to ``pclk`` with 8 ns, and ``tx_code`` with 2.6 ns.
-``rst_n`` and ``preset_n`` may assert at any time.
-Hold each low for at least 8 ``clk`` cycles and 4 ``pclk`` cycles, with both clocks running.
+Each reaches its registers through a clock tree inside the block, and the tile registers through the tile's tree behind its ``clk`` pin.
+The table gives the insertion delay at each kind of sink as sign-off counts it, from the input of the ``sg13g2_buf_4`` that the constraints put on each clock port, and midway between the early and late arrival with 5% OCV.
+The ``clk`` pin presents 0.14 pF, because the tree's first buffer sits about 1 mm from the pin, and ``pclk`` presents 0.03 pF.
+The arrival at that first buffer, the driving cell's delay into the pin's load and wire, is part of each figure (0.190, 0.118 and 0.075 ns for ``clk`` and 0.039, 0.026 and 0.018 ns for ``pclk`` at slow, typical and fast).
+
+.. list-table:: Insertion delay in ns, min / mean / max (run P6, ``scripts/insertion_delay.tcl``, sign-off's parasitics)
+   :header-rows: 1
+   :widths: 34 10 19 19 18
+
+   * - Sinks
+     - Count
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``, registers of the top
+     - 2904
+     - 2.433 / 2.756 / 3.628
+     - 1.624 / 1.762 / 2.273
+     - 1.141 / 1.218 / 1.539
+   * - ``clk``, block output registers among them
+     - 608
+     - 2.433 / 2.615 / 2.814
+     - 1.624 / 1.724 / 1.822
+     - 1.150 / 1.213 / 1.266
+   * - ``clk``, SRAM clock pins
+     - 16
+     - 2.405 / 2.811 / 3.350
+     - 1.551 / 1.791 / 2.139
+     - 1.082 / 1.233 / 1.481
+   * - ``clk``, tile registers, flat with the tile's netlist
+     - 6744
+     - 2.209 / 2.440 / 2.633
+     - 1.419 / 1.562 / 1.676
+     - 0.975 / 1.068 / 1.133
+   * - ``clk``, tile registers through the tile's timing view
+     - 4 pins
+     - 2.143 / 2.356 / 2.588
+     - 1.389 / 1.526 / 1.667
+     - 0.964 / 1.054 / 1.141
+   * - ``pclk``, registers
+     - 54
+     - 0.331 / 0.336 / 0.341
+     - 0.208 / 0.214 / 0.219
+     - 0.139 / 0.144 / 0.149
+
+The latest register of the top is an SRAM data register, since the tree clocks those registers together with their SRAMs.
+The tile's timing view gives the tile's insertion as a range (0.930 to 1.207 ns at slow) for an ideal edge at its pin, and so reads the tile registers 0.05 to 0.08 ns early at slow, against the flat analysis.
+
+Each port budget counts from a reference, the mean clock arrival at the registers of the top, with the SRAMs and tiles left out (``signoff help timing``).
+It equals the mean in the first row of the table for ``clk`` and in the last row for ``pclk``.
+
+.. list-table:: Reference of the port budgets in ns (run P6, both modes)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 2.756
+     - 1.762
+     - 1.218
+   * - ``pclk``
+     - 0.336
+     - 0.214
+     - 0.144
+
+The 608 block output registers are clocked within 0.400 ns of each other at slow, 0.211 ns at typical and 0.126 ns at fast (``scripts/output_skew.sh``, late arrivals with OCV on the flow's extraction), against the specification's 0.5 ns for beam alignment.
+
+Your clock tree must treat each clock pin as a sink with the reference above as its insertion.
+Balance each chip register that exchanges data with the block against it at each corner: the sequencer register that drives ``fire`` and the driver array's registers that take ``tx_code`` against the ``clk`` reference, and the APB master against the ``pclk`` reference.
+A tree built of the kit's clock buffers scales over the corners much like the block's, whose reference is 2.26 times longer at slow than at fast, but you must check the match at each corner.
+Where your tree cannot match the reference at some corner, budget the difference.
+A chip register clocked earlier than the reference by a margin loses that margin from the hold of the block's inputs, which were signed off with 0 ns of minimum input delay, and from the setup budget of the block's outputs.
+One clocked later loses it from the setup budget of the inputs and from the hold of the outputs.
+Give your tree the reference as the pin's insertion yourself, rather than the clock tree path of the timing views, whose middle is 2.13 ns at slow for an ideal edge at the pin.
+
+Interface timing
+----------------
+
+The port budgets are the outside share of each path, counted from the reference of the port's clock.
+Sign-off drove each input with an ``sg13g2_buf_4`` and loaded each output with 10 fF.
+
+.. list-table:: Port budgets in functional mode (``constraints/txpwm_func.sdc``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay, max
+     - Outside delay, min
+   * - ``fire``
+     - ``clk``
+     - 3.3 ns input
+     - 0 ns
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``
+     - ``pclk``
+     - 8.0 ns input
+     - 0 ns
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - 8.0 ns output
+     - 0 ns
+   * - ``tx_code``
+     - ``clk``
+     - 2.6 ns output
+     - 0 ns
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 3.704 ns, half a period
+     - 0 ns
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``pclk``
+     - 10.0 ns
+     - 0 ns
+
+Resets
+------
+
+``rst_n`` and ``preset_n`` are active low.
+Each may assert at any time, asynchronously, and is released through a two-flop synchronizer inside the block, so you can release it at any time too.
+Neither has a budget outside the block.
+Inside it, the path from each pin is bounded to one ``clk`` period (7.407 ns) and has no removal check, because the synchronizers re-time the release.
+Both clocks must run while either reset is low.
+What each reset clears is given in the specification (Clocks and resets).
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 8 ``clk`` cycles and 4 ``pclk`` cycles
+   * - ``preset_n``
+     - 4 ``pclk`` cycles and 4 ``clk`` cycles
+
+While ``rst_n`` is low, ``tx_code`` is 0 and any APB transfer ends with PSLVERR.
+In scan mode both resets bypass the synchronizers and the tiles' reset pipelines, so they act on the flops directly.
 
 Scan
 ----
 
-Every flip-flop is on one of 21 chains: 16 in the tiles, 4 in the top's ``clk`` domain and 1 in its ``pclk`` domain.
-In shift mode both clocks run at 25 MHz (40 ns), ``scan_mode`` and ``scan_en`` are 1, and each chain runs from ``scan_in[i]`` to ``scan_out[i]``.
-``scan_mode`` opens every clock gate and bypasses every reset synchronizer and every tile's reset pipeline, so the resets act directly during test.
-Hold ``rst_n`` and ``preset_n`` high during shift.
+Every flop of the block is on one of 21 chains, 9702 flops in all, and no chain inverts its data.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table:: Scan chains (run P6, traced in the final netlists by ``scripts/scan_flush.sh``)
+   :header-rows: 1
+
+   * - Index ``i``
+     - Chain
+     - Clock
+     - Flops
+   * - ``4t``, ``4t+1`` (``t`` = 0 to 3)
+     - chains 0 and 1 of tile ``t``
+     - ``clk``
+     - 421 each
+   * - ``4t+2``, ``4t+3``
+     - chains 2 and 3 of tile ``t``
+     - ``clk``
+     - 422 each
+   * - 16, 17, 18, 19
+     - top, core domain
+     - ``clk``
+     - 725, 727, 726, 726
+   * - 20
+     - top, APB domain
+     - ``pclk``
+     - 54
+
+In shift mode you hold ``scan_mode``, ``scan_en``, ``rst_n`` and ``preset_n`` at 1, and clock chains 0 to 19 with ``clk`` and chain 20 with ``pclk``.
+``scan_mode`` opens the clock gates and bypasses the reset synchronizers and the tiles' reset pipelines.
+The last flop of each tile's reset pipeline is flop 7 of chain ``4t+2``, counted from ``scan_in``, and a 0 shifted through it resets nothing.
+The longest chain takes 727 shift cycles, 29.1 us at 25 MHz.
+Take the order of the flops in each chain from the netlist.
+
+.. list-table:: Shift timing (``constraints/txpwm_shift.sdc``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``clk`` and ``pclk``
+     - 40 ns each (25 MHz). They may come from separate tester channels, since the paths between them are bounded but not timed for hold.
+   * - ``scan_mode``, ``scan_en``
+     - constant 1
+   * - ``scan_in`` input delay, ``scan_out`` output delay
+     - 10 ns max and 0 ns min, against the reference of the chain's clock (``pclk`` for chain 20, ``clk`` for the others)
+   * - Other ports
+     - 10 ns max and 0 ns min, against the reference of their clock
+   * - ``rst_n``, ``preset_n``
+     - held high, bounded to 40 ns from the pin
+
+``scan_en`` and ``scan_mode`` are constants in both modes, so sign-off times neither their change nor their paths to the flops.
+Change them only while both clocks are stopped.
+No capture mode (``scan_mode`` at 1 with ``scan_en`` at 0) was constrained or signed off, so capture timing is yours to check from the netlist, the parasitics and your constraints.
+In functional use hold ``scan_mode`` and ``scan_en`` at 0 and tie ``scan_in`` to a constant.
+
+SRAMs
+-----
+
+Each of the 16 SRAMs (``RM_IHPSG13_1P_256x16_c2_bm_bist``) sits behind a wrapper that ties its test and mask pins to constants.
+
+.. list-table:: Tied SRAM pins (``rtl/txpwm_sram.sv``)
+   :header-rows: 1
+
+   * - Pins
+     - Tied to
+     - Effect
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+     - the self-test port stays deselected
+   * - ``A_BM``
+     - all 1
+     - each write stores all 16 bits
+   * - ``A_DLY``
+     - 1
+     - as the macro's datasheet asks
+   * - ``A_DIN[15:14]`` of the carrier SRAMs
+     - 0
+     - the carrier words are 14 bits wide
+
+The tie cells are fixed in the rows in front of each SRAM's pins, up to eight pins each (1008 pins on 144 cells).
+The block has no self-test controller, and no port reaches the self-test pins.
+
+The memories are not tested through scan.
+The chains hold the wrapper registers around each SRAM, but no capture mode was signed off, and no chain reaches the arrays.
+Test the arrays over APB while the block is idle: write the waveform and carrier tables (each word goes to all eight lanes at once) and read them back lane by lane with RBSEL.
+Every lane then holds the same pattern, and bits 15 and 14 of the carrier SRAMs are always written with 0 and not read.
+
+Sign-off conditions
+-------------------
+
+Both levels were signed off in the modes ``func`` and ``shift``, with extracted parasitics, at three corners, each corner in a separate session.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM
+     - Parasitics
+   * - Slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - max RC (capacitance times 1.12)
+   * - Typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - Fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C (the kit's fast view)
+     - min RC (capacitance times 0.88)
+
+.. list-table:: Settings
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - OCV
+     - 5% on cell and net delays, early 0.95 and late 1.05, in both modes
+   * - Clock uncertainty
+     - 0.22 ns for setup and 0.05 ns for hold, on both clocks in both modes
+   * - Periods
+     - ``clk`` 7.407 ns and ``pclk`` 20 ns in ``func``, both 40 ns in ``shift``
+   * - Clock pin slew at typical
+     - at most 150 ps (85.7 ps measured)
+   * - Port registers around the reference
+     - within the larger of 0.5 ns and 3% of the period at each corner (0.322 ns measured for ``clk`` at slow)
+   * - Drive and load
+     - ``sg13g2_buf_4`` on each input, 10 fF on each output
+   * - Fanout
+     - at most 8, on clock nets too
+   * - Static IR drop
+     - at most 1% a rail at each level, at the typical corner
+
+.. list-table:: Worst slack in ns (run P6)
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - ``txpwm``, ``func``
+     - +0.142
+     - +2.313
+     - +0.106
+     - +0.060
+   * - ``txpwm``, ``shift``
+     - +26.916
+     - +28.609
+     - +0.106
+     - +0.060
+   * - ``txpwm_tile``, ``func``
+     - +0.213
+     - +2.801
+     - +0.236
+     - +0.065
+   * - ``txpwm_tile``, ``shift``
+     - +28.064
+     - +29.098
+     - +0.236
+     - +0.065
+
+The top was timed with the tile's timing views, so its slack leaves out the paths inside the tiles.
+Flat timing of the top with the tile's netlist met setup at slow and hold at fast, between registers (``scripts/flat_timing.sh``).
+
+Known weaknesses
+----------------
+
+- Mutations that no test catches are listed in the testbench description (Top-level testbench, Mutants that no test reaches).
+- The faults found in the plan and in the first sign-off runs, with their fixes, are listed in the design review (Design review).
+- The gate-level scan and reset simulations run without delays and check no timing, and the reset check covers one power-up case.
+- Flat timing judges paths between registers. The port budgets are judged by the sign-off of each level, because ``sta`` without the database counts the tile flops into the mean clock arrival.
+- The placement stages are judged with ideal clocks, and the top's global-route estimates take Metal4's capacitance for Metal5, a correction measured on this design only (run P5).
+- No capture mode is timed, and the transitions of ``scan_en`` and ``scan_mode`` are untimed (Scan).
+- The abstract carries no antenna figures (Placement and routing).
+- The tile's timing view reads the tile registers' insertion 0.05 to 0.08 ns early at slow (Clocks).
+- The SRAM arrays have no self-test and can be tested only over APB, with one pattern for all lanes (SRAMs).
