@@ -12,6 +12,7 @@ export FLAT_TILE_NETLIST=${FLAT_TILE_NETLIST:-build/txpwm_tile/6_final.v}
 export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/txpwm/6_final.spef}
 export FLAT_TILE_SPEF=${FLAT_TILE_SPEF:-build/txpwm_tile/6_final.spef}
 export FLAT_THREADS=${FLAT_THREADS:-3}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 sdc=${FLAT_SDC:-constraints/txpwm_@MODE@.sdc}
 output=${FLAT_OUTPUT:-build/flat_timing}
 corners=${FLAT_CORNERS:-slow fast}

@@ -46,9 +46,10 @@ if {$development} {
 # Name this corner's inputs
 set stdcell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set stdcell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner.lib
-set sram_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_$sram_corner.lib
+# Take the standard cells from the platform, whose Liberty sign-off reads at both levels. The kit's newer revision
+# times the same paths differently (fire's hold at fast by 0.03 ns), so flat slack would not compare with sign-off's.
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$stdcell_corner.lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_$sram_corner.lib
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set tile_netlist $::env(FLAT_TILE_NETLIST)
 set top_spef [string map [list @CORNER@ $stdcell_corner] $::env(FLAT_TOP_SPEF)]
@@ -258,13 +259,72 @@ if {$top_spef_found && !$development} {
     result "parasitics top" 0 "no top SPEF"
 }
 
+# Return whether a register clock pin is one of the top's own, neither in a tile nor on a memory
+proc top_register {pin} {
+    if {[get_property [$pin instance] is_memory]} {
+        return 0
+    }
+    set name [get_full_name $pin]
+    foreach tile $::tiles {
+        if {[string first $tile/ $name] == 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Narrow the register list of the SDC's clock arrival helper to the top's own registers whenever the SDC sources it.
+# The top's sign-off sees each tile as a macro and skips the memories, while here the tile flops would join the mean
+# and move every port budget (fire's hold by 0.1 ns at fast). The reference stays the helper's own choice, the register
+# pin nearest the mean, whose early and late arrivals time -min and -max as in sign-off. A fixed number would time
+# both from one midway latency.
+set narrowed_body {
+    dict map {clock pins} [every_latency {*}$args] {
+        dict filter $pins script {pin corners} {::top_register $pin}
+    }
+}
+proc narrow_registers {args} {
+    if {[info procs ::clock_arrival::latencies] eq "" || [info body ::clock_arrival::latencies] eq $::narrowed_body} {
+        return
+    }
+    if {[info procs ::clock_arrival::every_latency] ne ""} {
+        rename ::clock_arrival::every_latency {}
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::every_latency
+    proc ::clock_arrival::latencies {args} $::narrowed_body
+}
+
 # Read the top's constraints of the mode with the built clock tree
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
+trace add execution source leave narrow_registers
+set sdc_failed [catch {read_sdc $sdc} message]
+trace remove execution source leave narrow_registers
+if {$sdc_failed} {
     result constraints 0 "$sdc: $message"
     finish
 }
 set_propagated_clock [all_clocks]
+
+# Check that each clock's port budgets count from a top register near the mean of the top's registers
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[info procs ::clock_arrival::every_latency] eq ""} {
+        result "port reference $name" 0 "the SDC sourced no clock arrival helper, so no reference was narrowed"
+        continue
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    set references [lmap key [array names ::clock_arrival::chosen $name,*] {set ::clock_arrival::chosen($key)}]
+    if {![dict size $means] || [llength $references] != 1} {
+        result "port reference $name" 0 "[llength $references] reference pins for [dict size $pins] top registers;\
+            the SDC must take its port budgets from at_mean_arrival"
+        continue
+    }
+    set reference [lindex $references 0]
+    set mean [ns [lindex [dict values $means] 0]]
+    set midway [expr {([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2}]
+    result "port reference $name" [top_register $reference] [format "%s, %.3f ns from the mean %.3f ns of %d top registers" \
+        [get_full_name $reference] [expr {abs($midway - $mean)}] $mean [dict size $pins]]
+}
 
 # Check clocking of the whole flat design
 sta::redirect_string_begin
@@ -290,19 +350,15 @@ close $chan
 result clocking [expr {$unclocked == 0 && $unconstrained == 0 && $other_warnings == 0}] \
     "$unclocked unclocked register pins, $unconstrained unconstrained endpoints, $other_warnings other warnings in the flat design"
 
-# Report slack over the whole design on paths between registers and macros. Port budgets are left to each
-# level's own sign-off: sta has no database here, so the SDC's at_mean_arrival counts the tile flops into its
-# mean and moves every port budget (the top's fire input by 0.9 ns at the fast corner).
+# Report slack over the whole design on paths between registers and macros; port paths are judged by group below
 foreach {check side} {setup max hold min} {
     set worst 1e9
     set total 0.0
-    set port_worst 1e9
     foreach end [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
         set slack [get_property $end slack]
         set start [get_full_name [get_property $end startpoint]]
         set finish [get_full_name [get_property $end endpoint]]
         if {[string first / $start] < 0 || [string first / $finish] < 0} {
-            set port_worst [expr {min($port_worst, $slack)}]
             continue
         }
         set worst [expr {min($worst, $slack)}]
@@ -315,10 +371,95 @@ foreach {check side} {setup max hold min} {
         continue
     }
     result $check [expr {$worst >= 0}] \
-        [format "WNS %.3f ns, TNS %.3f ns over the 2000 worst endpoints between registers (ports, judged at each level: WNS %.3f ns)" \
-            $worst $total $port_worst]
+        [format "WNS %.3f ns, TNS %.3f ns over the 2000 worst endpoints between registers" $worst $total]
     report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 3 > $reports/${check}_worst.rpt
+}
+
+# Sort the ports into groups by name, a bus with its bits. Clocks, constants and inputs that drive nothing have no
+# port path and are listed apart.
+set port_groups {}
+set pathless {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    regsub {\[\d+\]$} $name {} group
+    set pin [sta::get_port_pin $port]
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    set loaded [$edges has_next]
+    $edges finish
+    if {[sta::is_clock_src $pin]} {
+        dict lappend pathless clock $name
+    } elseif {[sta::pin_sim_logic_value $pin] ne "X"} {
+        dict lappend pathless constant $name
+    } elseif {[get_property $port direction] eq "input" && !$loaded} {
+        dict lappend pathless unloaded $name
+    } else {
+        dict lappend port_groups "[get_property $port direction] $group" $port
+    }
+}
+dict for {kind names} $pathless {
+    set names [lsort -dictionary $names]
+    set shown [join [lrange $names 0 5] {, }][expr {[llength $names] > 6 ? ", ..." : ""}]
+    info_line "ports without a path, $kind: [llength $names] ($shown)"
+}
+
+# Judge every port group against its budget at setup and hold. A port whose hold the SDC cuts by an exception (the
+# asynchronous resets) has no hold path at all, while an untimed port still reaches an endpoint without a check.
+foreach {check side} {setup max hold min} {
+    set worst_paths {}
+    foreach group [lsort [dict keys $port_groups]] {
+        set ports [dict get $port_groups $group]
+        lassign $group direction label
+        set through [expr {$direction eq "input" ? "-from" : "-to"}]
+        set timed {}
+        set cut 0
+        set untimed {}
+        foreach port $ports {
+            set slack [get_property $port slack_$side]
+            if {[string is double -strict $slack] && abs($slack) < 1e6} {
+                lappend timed $port
+                continue
+            }
+            if {[llength [find_timing_paths $through $port -path_delay $side -unconstrained -group_path_count 1]]} {
+                lappend untimed [get_full_name $port]
+            } else {
+                incr cut
+            }
+        }
+        set text "[llength $timed] of [llength $ports] timed"
+        if {$cut} {
+            append text ", $cut cut by the SDC"
+        }
+        if {[llength $untimed]} {
+            append text ", [llength $untimed] untimed ([join [lrange $untimed 0 3] {, }])"
+        }
+        set worst 1e30
+        if {[llength $timed]} {
+            set ends [find_timing_paths $through $timed -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+                -sort_by_slack]
+            set end [lindex $ends 0]
+            set worst [ns [$end slack]]
+            set path [$end path]
+            append text [format ", WNS %.3f ns, %s to %s" $worst [get_full_name [[$path start_path] pin]] \
+                [get_full_name [$path pin]]]
+            if {$direction eq "input"} {
+                lappend worst_paths [list -from [[$path start_path] pin] -to [$path pin]]
+            } else {
+                lappend worst_paths [list -to [$path pin]]
+            }
+        }
+        set allowed_cut [expr {$check eq "hold" ? $cut : 0}]
+        set passed [expr {![llength $untimed] && $worst >= 0 && [llength $timed] + $allowed_cut == [llength $ports]}]
+        result "$check port $label" $passed $text
+    }
+
+    # Write each group's worst path; path ends of an earlier search are gone, so search again
+    sta::redirect_file_begin $reports/ports_${check}.rpt
+    foreach points $worst_paths {
+        report_checks {*}$points -path_delay $side -format full_clock_expanded \
+            -fields {slew capacitance fanout} -digits 3
+    }
+    sta::redirect_file_end
 }
 
 # Collect the tile boundary pins of each crossing group, the clock aside

@@ -65,6 +65,11 @@ expect_line good '^PASS slow func parasitics g_tile\[3\]\.u_tile:'
 for group in "setup into tiles" "hold into tiles" "setup out of tiles" "hold out of tiles"; do
     expect_line good "^(PASS|FAIL) slow func $group: [0-9]+ timed endpoints of [0-9]+ reached, 0 untimed"
 done
+expect_line good '^PASS slow func port reference clk: .*/CLK, [0-9.]+ ns from the mean'
+expect_line good '^PASS slow func port reference pclk: .*/CLK, [0-9.]+ ns from the mean'
+for group in "setup port fire" "hold port fire" "setup port tx_code" "hold port apb_prdata"; do
+    expect_line good "^(PASS|FAIL) slow func $group: ([0-9]+) of \\2 timed, WNS"
+done
 
 # Rename one cell type in a copy of the tile netlist, so that the copy no longer links
 sed '0,/ sg13g2_nand2_1 /s// sg13g2_nand2_9 /' "$tile_netlist" > "$work/broken_link.v"
@@ -94,6 +99,19 @@ cp constraints/txpwm_func.sdc "$work/false_path.sdc"
 echo 'set_false_path -through [get_pins {g_tile\[1\].u_tile/in_sample*}]' >> "$work/false_path.sdc"
 run_check false_path FLAT_SDC="$work/false_path.sdc"
 expect_fail false_path "^FAIL slow func setup into tiles: [0-9]+ timed endpoints of [0-9]+ reached, [1-9][0-9]* untimed"
+
+# Give fire a hold budget and tx_code a setup budget that no layout meets, in a copy of the SDC
+sed -e 's/-min 0.0 \[get_ports fire\]/-min -1.0 [get_ports fire]/' \
+    -e 's/-max 2.6 \[get_ports tx_code\*\]/-max 7.0 [get_ports tx_code*]/' constraints/txpwm_func.sdc > "$work/port_budget.sdc"
+run_check port_budget FLAT_SDC="$work/port_budget.sdc"
+expect_fail port_budget "^FAIL slow func hold port fire: 1 of 1 timed, WNS -[0-9.]+ ns"
+expect_fail port_budget "^FAIL slow func setup port tx_code: 608 of 608 timed, WNS -[0-9.]+ ns"
+
+# Count the core clock's port budgets from its ideal edge instead of the registers' mean arrival
+sed 's/^set outside \[at_mean_arrival clk\]/set outside [list -clock clk]/' constraints/txpwm_func.sdc > "$work/port_reference.sdc"
+run_check port_reference FLAT_SDC="$work/port_reference.sdc"
+expect_fail port_reference "^FAIL slow func port reference clk: 0 reference pins"
+expect_fail port_reference "^FAIL slow func hold port fire: 1 of 1 timed, WNS -[0-9.]+ ns"
 
 # Run without sta on the path
 run_check no_sta PATH=/usr/bin/nonexistent:/bin
