@@ -7,10 +7,10 @@ cd "$(dirname "$0")/.."
 # Take the final netlists and parasitics of both levels. @CORNER@ in a SPEF path stands for the Liberty corner
 # (slow_1p08V_125C, fast_1p32V_m40C), so that sign-off's parasitics of each corner can be read instead, and
 # @MODE@ in the SDC path for the mode.
-export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/txpwm/6_final.v}
-export FLAT_TILE_NETLIST=${FLAT_TILE_NETLIST:-build/txpwm_tile/6_final.v}
-export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/txpwm/6_final.spef}
-export FLAT_TILE_SPEF=${FLAT_TILE_SPEF:-build/txpwm_tile/6_final.spef}
+export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/signoff/txpwm/layout/final.v}
+export FLAT_TILE_NETLIST=${FLAT_TILE_NETLIST:-build/signoff/txpwm_tile/layout/final.v}
+export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/signoff/txpwm/parasitics/@CORNER@.spef}
+export FLAT_TILE_SPEF=${FLAT_TILE_SPEF:-build/signoff/txpwm_tile/parasitics/@CORNER@.spef}
 export FLAT_THREADS=${FLAT_THREADS:-3}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 sdc=${FLAT_SDC:-constraints/txpwm_@MODE@.sdc}

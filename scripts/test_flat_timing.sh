@@ -5,16 +5,18 @@ set -u
 cd "$(dirname "$0")/.."
 
 # Good inputs as the check takes them; each spoiled copy below must fail its own way
-top_netlist=${FLAT_TOP_NETLIST:-build/txpwm/6_final.v}
-tile_netlist=${FLAT_TILE_NETLIST:-build/txpwm_tile/6_final.v}
-top_spef=${FLAT_TOP_SPEF:-build/txpwm/6_final.spef}
-tile_spef=${FLAT_TILE_SPEF:-build/txpwm_tile/6_final.spef}
+top_netlist=${FLAT_TOP_NETLIST:-build/signoff/txpwm/layout/final.v}
+tile_netlist=${FLAT_TILE_NETLIST:-build/signoff/txpwm_tile/layout/final.v}
+top_spef=${FLAT_TOP_SPEF:-build/signoff/txpwm/parasitics/@CORNER@.spef}
+tile_spef=${FLAT_TILE_SPEF:-build/signoff/txpwm_tile/parasitics/@CORNER@.spef}
+# The cases run at the slow corner only
+slow_tile_spef=${tile_spef//@CORNER@/slow_1p08V_125C}
 work=build/flat_timing/test
 rm -rf "$work"
 mkdir -p "$work"
 failures=0
 
-for file in "$top_netlist" "$tile_netlist" "$tile_spef"; do
+for file in "$top_netlist" "$tile_netlist" "$slow_tile_spef"; do
     if [[ ! -s $file ]]; then
         echo "FAIL: no input $file"
         exit 1
@@ -82,7 +84,7 @@ run_check missing_tile FLAT_TOP_NETLIST="$work/missing_tile.v"
 expect_fail missing_tile '^FAIL slow func tiles: g_tile\[3\]\.u_tile missing'
 
 # Keep only the header and name map of the tile SPEF, so that no tile net is annotated
-sed '/^\*D_NET/,$d' "$tile_spef" > "$work/empty_annotation.spef"
+sed '/^\*D_NET/,$d' "$slow_tile_spef" > "$work/empty_annotation.spef"
 run_check empty_annotation FLAT_TILE_SPEF="$work/empty_annotation.spef"
 expect_fail empty_annotation '^FAIL slow func parasitics g_tile\[0\]\.u_tile: [1-9][0-9]* unannotated'
 
