@@ -66,6 +66,10 @@ proc set_level_rc {level {corner ""}} {
         }
         set_layer_rc -via TopVia1 -resistance 4.0E-3
         set_layer_rc -via TopVia2 -resistance 2.2E-3
+
+        # Estimate clock nets with Metal4's figures. The platform's clock wire read the routed top's tree up to
+        # twice as slow as extraction, and the tiles' skew to the output bank 0.37 ns too large at the fast corner.
+        set_wire_rc -clock -layer Metal4
     }
 
     # Scale the capacitance of each corner as sign-off scales its extracted wires

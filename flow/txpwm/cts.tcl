@@ -112,6 +112,40 @@ for {set round 1} {$round <= 8} {incr round} {
     if {!$delayed} break
 }
 
+# Delay each tile's clock pin until its codes reach the output bank registers with hold slack at the fast
+# corner. The builder balances the bank's clock gates against the tile registers, not the registers behind the
+# gates, so the bank captures a gated branch later and the codes, which cross on a bare wire, took about 1,400
+# hold buffers. The tile inputs' own hold bounds the delay.
+set tile_hold_target 0.06
+set tile_input_floor 0.12
+set tile_index 0
+foreach tile [get_cells {g_tile[*].u_tile}] {
+    set escaped [string map {[ \\[ ] \\]} [get_full_name $tile]]
+    set clock_pin [get_pins $escaped/clk]
+    set inputs {}
+    foreach pin [get_pins $escaped/*] {
+        if {[get_property $pin direction] eq "input" && ![regexp {/clk$} [get_full_name $pin]]} {
+            lappend inputs $pin
+        }
+    }
+    for {set round 1} {$round <= 12} {incr round} {
+        estimate_parasitics -placement
+        set out_slack [get_property [lindex [find_timing_paths -path_delay min \
+            -through [get_pins $escaped/code*] -scenes fast] 0] slack]
+        set in_slack [get_property [lindex [find_timing_paths -path_delay min \
+            -from [all_registers -clock_pins] -to $inputs -scenes fast] 0] slack]
+        puts [format "FIGURE tile %d clock balance round %d: hold %.3f ns out, %.3f ns in at the fast corner" \
+            $tile_index $round $out_slack $in_slack]
+        if {$out_slack >= $tile_hold_target || $in_slack < $tile_input_floor} break
+        set box [[sta::sta_to_db_pin $clock_pin] getBBox]
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 2.0}]]
+        set name tile_clock_${tile_index}_$round
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $clock_pin -location $location \
+            -buffer_name $name -net_name $name
+    }
+    incr tile_index
+}
+
 # Legalize the tree buffers
 detailed_placement
 estimate_parasitics -placement
