@@ -21,15 +21,52 @@ read_settings = $(shell MAKEFLAGS= make -s --no-print-directory -f flow/$(1)/con
 read_setting = $(shell MAKEFLAGS= make -s --no-print-directory -f flow/$(1)/config.mk DESIGN_CONFIG=flow/$(1)/config.mk \
   --eval 'print-%: ; @echo $$($$*)' print-$(2))
 
-# Run an own stage script of a level in openroad, with a log and its run time
-# $(1) level, $(2) script, $(3) further settings
+# Stage stamps
+# A stage's target depends on its stamp, and on the stages that it starts from in order only. The stamp holds the
+# stage's settings and the hashes of its input files and of those stages' stamps, and it is rewritten only when
+# that changes. A stage that ends well keeps a copy of its stamp (TARGET.built), and scripts/stamp.sh dates the
+# stamp before any target while the two agree, so that file dates alone never redo a stage. A stage that fails or
+# is stopped leaves no copy and is redone.
+# The stamp is written while make expands its recipe, which is then empty, so make -n writes it too and lists
+# the stages that a change redoes without a line for each stamp. A failed write stops make.
+# $(1) target, $(2) stages it starts from, $(3) input files, $(4) settings
+define stamp_rule
+$(1): $(1).stamp | $(2)
+$(1).stamp: $(2:%=%.stamp) $(3) FORCE
+	+$$(shell bash scripts/stamp.sh $$@ '$(subst $(CURDIR)/,,$(4))' $(3) $(2:%=%.stamp) >&2)$$(if \
+	  $$(filter-out 0,$$(.SHELLSTATUS)),$$(error Cannot write $$@))
+$(1)_SETTINGS := $(4)
+STAMPED += $(1)
+endef
+stamp = $(eval $(call stamp_rule,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4))))
+
+# Keep the stamp that the target was built from, as the last step of every stage
+keep_stamp = cp $@.stamp $@.built
+
+# Run an own stage script of a level in openroad with the settings that its stamp holds, with a log and its run time
+# $(1) level, $(2) script
 define openroad_stage
 	@mkdir -p build/$(1)/logs
 	@echo "Running $(2) of $(1)"
 	start=$$(date +%s); \
-	env LEVEL=$(1) $($(1)_ENV) $(3) $(OPENROAD) $(2) 2>&1 | tee build/$(1)/logs/$(basename $(notdir $@)).log && \
+	env $($@_SETTINGS) $(OPENROAD) $(2) 2>&1 | tee build/$(1)/logs/$(basename $(notdir $@)).log && \
 	echo "FIGURE $(basename $(notdir $@)) run time: $$(( $$(date +%s) - start )) s" | tee -a build/$(1)/logs/$(basename $(notdir $@)).log
+	$(keep_stamp)
 endef
+
+# Kit files that the stages read
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+STDCELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAME := RM_IHPSG13_1P_256x16_c2_bm_bist
+KIT_GDS := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SYNTH_KIT := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/cells_latch.v $(PLATFORM_DIR)/cells_clkgate.v
+TILE_KIT := $(KIT_LEFS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(STDCELL_DIR)/lib/sg13g2_stdcell_$(corner).lib)
+TOP_KIT := $(TILE_KIT) $(SRAM_DIR)/lef/$(SRAM_NAME).lef \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(SRAM_DIR)/lib/$(SRAM_NAME)_$(corner).lib)
 
 COMMON := flow/common/platform.tcl flow/common/report.tcl
 
@@ -37,9 +74,11 @@ COMMON := flow/common/platform.tcl flow/common/report.tcl
 TILE := build/txpwm_tile
 TILE_CONFIG := flow/txpwm_tile/config.mk
 TILE_ORFS := $(abspath $(TILE))/orfs/results/ihp-sg13g2/txpwm_tile/base
-TILE_RTL := $(call read_setting,txpwm_tile,VERILOG_FILES)
+TILE_RTL := $(patsubst $(CURDIR)/%,%,$(call read_setting,txpwm_tile,VERILOG_FILES))
 TILE_SDC := constraints/txpwm_tile_func.sdc constraints/txpwm_tile_shift.sdc
 txpwm_tile_ENV := $(call read_settings,txpwm_tile,$(STAGE_SETTINGS))
+TILE_SETTINGS := LEVEL=txpwm_tile $(txpwm_tile_ENV)
+TILE_INPUTS := $(COMMON) $(TILE_KIT)
 CORNERS := slow typ fast
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-stitch tile-place tile-grt tile-abstract
@@ -53,7 +92,9 @@ tile-place: $(TILE)/3_dpl.odb
 tile-grt: $(TILE)/4_grt.odb
 tile-abstract: $(TILE)/abstract/txpwm_tile.lef $(foreach corner,$(CORNERS),$(TILE)/abstract/txpwm_tile_$(corner).lib)
 
-$(TILE)/1_synth.v: $(TILE_CONFIG) flow/common/synth_keep.tcl flow/common/kept_registers.py $(TILE_RTL) $(TILE_SDC)
+$(call stamp,$(TILE)/1_synth.v,,$(TILE_CONFIG) flow/common/synth_keep.tcl flow/common/kept_registers.py $(TILE_RTL) \
+  $(TILE_SDC) $(SYNTH_KIT),DESIGN_CONFIG=$(TILE_CONFIG))
+$(TILE)/1_synth.v:
 	@mkdir -p $(TILE)/logs
 	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) clean_synth
 	start=$$(date +%s); \
@@ -61,100 +102,126 @@ $(TILE)/1_synth.v: $(TILE_CONFIG) flow/common/synth_keep.tcl flow/common/kept_re
 	echo "FIGURE 1_synth run time: $$(( $$(date +%s) - start )) s" | tee -a $(TILE)/logs/1_synth.log
 	cp $(TILE_ORFS)/1_2_yosys.v $@
 	python3 flow/common/kept_registers.py $(TILE_ORFS)/1_1_kept_registers.txt $@ | tee $(TILE)/logs/1_kept.log
+	$(keep_stamp)
 
-$(TILE)/2_1_floorplan.odb: $(TILE)/1_synth.v $(TILE_CONFIG) flow/txpwm_tile/floorplan.tcl flow/common/outline.tcl \
-  flow/common/pins.tcl $(COMMON) $(TILE_SDC)
+$(call stamp,$(TILE)/2_1_floorplan.odb,$(TILE)/1_synth.v,$(TILE_CONFIG) flow/txpwm_tile/floorplan.tcl \
+  flow/common/outline.tcl flow/common/pins.tcl $(TILE_SDC) $(TILE_INPUTS),$(TILE_SETTINGS))
+$(TILE)/2_1_floorplan.odb:
 	$(call openroad_stage,txpwm_tile,flow/txpwm_tile/floorplan.tcl)
 
-$(TILE)/2_2_scan.odb: $(TILE)/2_1_floorplan.odb flow/common/scan_swap.tcl flow/common/scan.tcl $(COMMON)
+$(call stamp,$(TILE)/2_2_scan.odb,$(TILE)/2_1_floorplan.odb,flow/common/scan_swap.tcl flow/common/scan.tcl \
+  $(TILE_INPUTS),$(TILE_SETTINGS))
+$(TILE)/2_2_scan.odb:
 	$(call openroad_stage,txpwm_tile,flow/common/scan_swap.tcl)
 
-$(TILE)/2_3_pdn.odb: $(TILE)/2_2_scan.odb flow/txpwm_tile/pdn.tcl $(COMMON)
+$(call stamp,$(TILE)/2_3_pdn.odb,$(TILE)/2_2_scan.odb,flow/txpwm_tile/pdn.tcl $(TILE_INPUTS),$(TILE_SETTINGS))
+$(TILE)/2_3_pdn.odb:
 	$(call openroad_stage,txpwm_tile,flow/txpwm_tile/pdn.tcl)
 
-$(TILE)/3_gpl.odb: $(TILE)/2_3_pdn.odb flow/common/global_place.tcl $(COMMON)
+$(call stamp,$(TILE)/3_gpl.odb,$(TILE)/2_3_pdn.odb,flow/common/global_place.tcl $(TILE_INPUTS),$(TILE_SETTINGS))
+$(TILE)/3_gpl.odb:
 	$(call openroad_stage,txpwm_tile,flow/common/global_place.tcl)
 
-$(TILE)/3_stitch.odb: $(TILE)/3_gpl.odb flow/txpwm_tile/stitch.tcl flow/common/scan.tcl $(COMMON)
+$(call stamp,$(TILE)/3_stitch.odb,$(TILE)/3_gpl.odb,flow/txpwm_tile/stitch.tcl flow/common/scan.tcl \
+  $(TILE_INPUTS),$(TILE_SETTINGS))
+$(TILE)/3_stitch.odb:
 	$(call openroad_stage,txpwm_tile,flow/txpwm_tile/stitch.tcl)
 
-$(TILE)/3_dpl.odb: $(TILE)/3_stitch.odb flow/common/detail_place.tcl $(COMMON)
+$(call stamp,$(TILE)/3_dpl.odb,$(TILE)/3_stitch.odb,flow/common/detail_place.tcl $(TILE_INPUTS),$(TILE_SETTINGS))
+$(TILE)/3_dpl.odb:
 	$(call openroad_stage,txpwm_tile,flow/common/detail_place.tcl)
 
 # Trial global route, for congestion and wire timing
-$(TILE)/4_grt.odb: $(TILE)/3_dpl.odb flow/common/global_route.tcl flow/common/congestion.tcl $(COMMON)
+$(call stamp,$(TILE)/4_grt.odb,$(TILE)/3_dpl.odb,flow/common/global_route.tcl flow/common/congestion.tcl \
+  $(TILE_INPUTS),$(TILE_SETTINGS))
+$(TILE)/4_grt.odb:
 	$(call openroad_stage,txpwm_tile,flow/common/global_route.tcl)
 
 # Tile views, one corner a session, from an SDC without driving cells: write_timing_model would count the
 # clock port's driver into every arc. They come from the routed tile; CI's early check of the top takes them
 # from the placed tile (TILE_VIEW_SOURCE=3_dpl), whose outline and pins are the same.
 TILE_VIEW_SOURCE ?= 6_final
-$(TILE)/abstract/model.sdc: constraints/txpwm_tile_func.sdc
+$(call stamp,$(TILE)/abstract/model.sdc,,constraints/txpwm_tile_func.sdc)
+$(TILE)/abstract/model.sdc:
 	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' constraints/txpwm_tile_func.sdc > $@
+	$(keep_stamp)
 
-$(TILE)/abstract/txpwm_tile_%.lib: $(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE)/abstract/model.sdc flow/common/abstract.tcl $(COMMON)
-	$(call openroad_stage,txpwm_tile,flow/common/abstract.tcl,CORNER=$* SDC_FILE=$(TILE)/abstract/model.sdc \
-	  VIEW_SOURCE=$(TILE_VIEW_SOURCE))
+$(foreach corner,$(CORNERS),$(call stamp,$(TILE)/abstract/txpwm_tile_$(corner).lib, \
+  $(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE)/abstract/model.sdc,flow/common/abstract.tcl $(TILE_INPUTS), \
+  $(TILE_SETTINGS) CORNER=$(corner) SDC_FILE=$(TILE)/abstract/model.sdc VIEW_SOURCE=$(TILE_VIEW_SOURCE)))
+$(TILE)/abstract/txpwm_tile_%.lib:
+	$(call openroad_stage,txpwm_tile,flow/common/abstract.tcl)
 
 $(TILE)/abstract/txpwm_tile.lef: $(TILE)/abstract/txpwm_tile_slow.lib
 
 # Tile clock tree, routing and layout, timed at the slow and fast corners
-CLOCKED := $(COMMON) flow/common/corners.tcl constraints/txpwm_tile_func.sdc
-KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+CLOCKED := flow/common/corners.tcl constraints/txpwm_tile_func.sdc $(TILE_INPUTS)
 
 .PHONY: tile-cts tile-route tile-final
 tile-cts: $(TILE)/4_cts.odb
 tile-route: $(TILE)/5_drt.odb
 tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds
 
-$(TILE)/4_cts.odb: $(TILE)/3_dpl.odb flow/txpwm_tile/cts.tcl $(CLOCKED)
+$(call stamp,$(TILE)/4_cts.odb,$(TILE)/3_dpl.odb,flow/txpwm_tile/cts.tcl $(CLOCKED),$(TILE_SETTINGS))
+$(TILE)/4_cts.odb:
 	$(call openroad_stage,txpwm_tile,flow/txpwm_tile/cts.tcl)
 
-$(TILE)/5_grt.odb: $(TILE)/4_cts.odb flow/common/route.tcl flow/common/congestion.tcl $(CLOCKED)
+$(call stamp,$(TILE)/5_grt.odb,$(TILE)/4_cts.odb,flow/common/route.tcl flow/common/congestion.tcl $(CLOCKED), \
+  $(TILE_SETTINGS))
+$(TILE)/5_grt.odb:
 	$(call openroad_stage,txpwm_tile,flow/common/route.tcl)
 
-$(TILE)/5_drt.odb: $(TILE)/5_grt.odb flow/common/detail_route.tcl $(CLOCKED)
-	$(call openroad_stage,txpwm_tile,flow/common/detail_route.tcl,ROUTE_SOURCE=5_grt ROUTE_TARGET=5_drt)
+$(call stamp,$(TILE)/5_drt.odb,$(TILE)/5_grt.odb,flow/common/detail_route.tcl $(CLOCKED), \
+  $(TILE_SETTINGS) ROUTE_SOURCE=5_grt ROUTE_TARGET=5_drt)
+$(TILE)/5_drt.odb:
+	$(call openroad_stage,txpwm_tile,flow/common/detail_route.tcl)
 
-$(TILE)/6_final.odb: $(TILE)/5_drt.odb flow/common/final.tcl $(CLOCKED)
-	$(call openroad_stage,txpwm_tile,flow/common/final.tcl,ROUTED_STAGE=5_drt)
-
-$(TILE)/6_final.def: $(TILE)/6_final.odb
+$(call stamp,$(TILE)/6_final.odb,$(TILE)/5_drt.odb,flow/common/final.tcl $(CLOCKED),$(TILE_SETTINGS) ROUTED_STAGE=5_drt)
+$(TILE)/6_final.odb:
+	$(call openroad_stage,txpwm_tile,flow/common/final.tcl)
 
 # Stream out with KLayout as the stock flow does. The technology file names its LEFs from the DEF's folder,
 # so it is written there; from elsewhere the GDS loses its vias with only a warning.
 # $(1) level folder, $(2) further LEFs
 define klayout_tech
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
-	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(2) \
-	  --reference-dir $(abspath $(1)) --map-files $(PLATFORM_DIR)/sg13g2.map
+	  --lef-files $(KIT_LEFS) $(2) --reference-dir $(abspath $(1)) --map-files $(PLATFORM_DIR)/sg13g2.map
+	$(keep_stamp)
 endef
+KLAYOUT_TECH := $(FLOW_HOME)/util/generate_klayout_tech.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(KIT_LEFS)
 
-# $(1) level, $(2) GDS files merged in, $(3) LEF cells that may stay empty
+# The settings name the LEF cells that may stay empty in GDS_ALLOW_EMPTY
+# $(1) level, $(2) GDS files merged in
 define stream_out
 	start=$$(date +%s); \
-	GDS_ALLOW_EMPTY="$(3)" klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def -rd in_files="$(2)" \
+	env $($@_SETTINGS) klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def -rd in_files="$(2)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/6_gds.log && \
 	echo "FIGURE 6_gds run time: $$(( $$(date +%s) - start )) s" | tee -a build/$(1)/logs/6_gds.log
+	$(keep_stamp)
 endef
+STREAM_OUT := $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.map
 
-$(TILE)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+$(call stamp,$(TILE)/klayout.lyt,,$(KLAYOUT_TECH))
+$(TILE)/klayout.lyt:
 	$(call klayout_tech,$(TILE))
 
-$(TILE)/6_final.gds: $(TILE)/6_final.def $(TILE)/klayout.lyt $(KIT_GDS)
+$(call stamp,$(TILE)/6_final.gds,$(TILE)/6_final.odb $(TILE)/klayout.lyt,$(KIT_GDS) $(STREAM_OUT),GDS_ALLOW_EMPTY=)
+$(TILE)/6_final.gds:
 	$(call stream_out,txpwm_tile,$(KIT_GDS))
 
 # Top
 TOP := build/txpwm
 TOP_CONFIG := flow/txpwm/config.mk
 TOP_ORFS := $(abspath $(TOP))/orfs/results/ihp-sg13g2/txpwm/base
-TOP_RTL := $(call read_setting,txpwm,VERILOG_FILES)
+TOP_RTL := $(patsubst $(CURDIR)/%,%,$(call read_setting,txpwm,VERILOG_FILES))
 TOP_SDC := constraints/txpwm_func.sdc constraints/txpwm_shift.sdc
 TILE_VIEWS := $(TILE)/abstract/txpwm_tile.lef $(foreach corner,$(CORNERS),$(TILE)/abstract/txpwm_tile_$(corner).lib)
 txpwm_ENV := $(call read_settings,txpwm,$(STAGE_SETTINGS))
+TOP_SETTINGS := LEVEL=txpwm $(txpwm_ENV)
+# The top reads the tile's views as it reads the kit's macros, by their content
+TOP_INPUTS := $(COMMON) $(TOP_KIT) $(TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-stitch top-place top-grt
 top-synth: $(TOP)/1_synth.v
@@ -166,7 +233,10 @@ top-stitch: $(TOP)/3_stitch.odb
 top-place: $(TOP)/3_dpl.odb
 top-grt: $(TOP)/4_grt.odb
 
-$(TOP)/1_synth.v: $(TOP_CONFIG) flow/txpwm/synth_canonicalize.tcl flow/common/synth_keep.tcl flow/common/kept_registers.py $(TOP_RTL) $(TOP_SDC)
+$(call stamp,$(TOP)/1_synth.v,,$(TOP_CONFIG) flow/txpwm/synth_canonicalize.tcl flow/common/synth_keep.tcl \
+  flow/common/kept_registers.py $(TOP_RTL) $(TOP_SDC) $(SYNTH_KIT) $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib, \
+  DESIGN_CONFIG=$(TOP_CONFIG))
+$(TOP)/1_synth.v:
 	@mkdir -p $(TOP)/logs
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) clean_synth
 	start=$$(date +%s); \
@@ -174,33 +244,42 @@ $(TOP)/1_synth.v: $(TOP_CONFIG) flow/txpwm/synth_canonicalize.tcl flow/common/sy
 	echo "FIGURE 1_synth run time: $$(( $$(date +%s) - start )) s" | tee -a $(TOP)/logs/1_synth.log
 	cp $(TOP_ORFS)/1_2_yosys.v $@
 	python3 flow/common/kept_registers.py $(TOP_ORFS)/1_1_kept_registers.txt $@ | tee $(TOP)/logs/1_kept.log
+	$(keep_stamp)
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TOP_CONFIG) $(TILE_VIEWS) flow/txpwm/floorplan.tcl flow/common/outline.tcl \
-  flow/common/pins.tcl $(COMMON) $(TOP_SDC)
+$(call stamp,$(TOP)/2_1_floorplan.odb,$(TOP)/1_synth.v,$(TOP_CONFIG) flow/txpwm/floorplan.tcl flow/common/outline.tcl \
+  flow/common/pins.tcl $(TOP_SDC) $(TOP_INPUTS),$(TOP_SETTINGS))
+$(TOP)/2_1_floorplan.odb:
 	$(call openroad_stage,txpwm,flow/txpwm/floorplan.tcl)
 
-$(TOP)/2_2_scan.odb: $(TOP)/2_1_floorplan.odb flow/common/scan_swap.tcl flow/common/scan.tcl $(COMMON)
+$(call stamp,$(TOP)/2_2_scan.odb,$(TOP)/2_1_floorplan.odb,flow/common/scan_swap.tcl flow/common/scan.tcl \
+  $(TOP_INPUTS),$(TOP_SETTINGS))
+$(TOP)/2_2_scan.odb:
 	$(call openroad_stage,txpwm,flow/common/scan_swap.tcl)
 
-$(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan.odb flow/txpwm/pdn.tcl $(COMMON)
+$(call stamp,$(TOP)/2_3_pdn.odb,$(TOP)/2_2_scan.odb,flow/txpwm/pdn.tcl $(TOP_INPUTS),$(TOP_SETTINGS))
+$(TOP)/2_3_pdn.odb:
 	$(call openroad_stage,txpwm,flow/txpwm/pdn.tcl)
 
-$(TOP)/3_gpl.odb: $(TOP)/2_3_pdn.odb flow/common/global_place.tcl $(COMMON)
+$(call stamp,$(TOP)/3_gpl.odb,$(TOP)/2_3_pdn.odb,flow/common/global_place.tcl $(TOP_INPUTS),$(TOP_SETTINGS))
+$(TOP)/3_gpl.odb:
 	$(call openroad_stage,txpwm,flow/common/global_place.tcl)
 
-$(TOP)/3_stitch.odb: $(TOP)/3_gpl.odb flow/txpwm/stitch.tcl flow/common/scan.tcl $(COMMON)
+$(call stamp,$(TOP)/3_stitch.odb,$(TOP)/3_gpl.odb,flow/txpwm/stitch.tcl flow/common/scan.tcl $(TOP_INPUTS), \
+  $(TOP_SETTINGS))
+$(TOP)/3_stitch.odb:
 	$(call openroad_stage,txpwm,flow/txpwm/stitch.tcl)
 
-$(TOP)/3_dpl.odb: $(TOP)/3_stitch.odb flow/common/detail_place.tcl $(COMMON)
+$(call stamp,$(TOP)/3_dpl.odb,$(TOP)/3_stitch.odb,flow/common/detail_place.tcl $(TOP_INPUTS),$(TOP_SETTINGS))
+$(TOP)/3_dpl.odb:
 	$(call openroad_stage,txpwm,flow/common/detail_place.tcl)
 
-$(TOP)/4_grt.odb: $(TOP)/3_dpl.odb flow/common/global_route.tcl flow/common/congestion.tcl $(COMMON)
+$(call stamp,$(TOP)/4_grt.odb,$(TOP)/3_dpl.odb,flow/common/global_route.tcl flow/common/congestion.tcl \
+  $(TOP_INPUTS),$(TOP_SETTINGS))
+$(TOP)/4_grt.odb:
 	$(call openroad_stage,txpwm,flow/common/global_route.tcl)
 
 # Top clock tree, routing and layout
-SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_NAME := RM_IHPSG13_1P_256x16_c2_bm_bist
-TOP_CLOCKED := $(COMMON) flow/common/corners.tcl constraints/txpwm_func.sdc $(TILE_VIEWS)
+TOP_CLOCKED := flow/common/corners.tcl constraints/txpwm_func.sdc $(TOP_INPUTS)
 
 .PHONY: top-cts top-route top-eco top-final
 top-cts: $(TOP)/4_cts.odb
@@ -208,65 +287,87 @@ top-route: $(TOP)/5_drt.odb
 top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
-$(TOP)/4_cts.odb: $(TOP)/3_dpl.odb flow/txpwm/cts.tcl $(TOP_CLOCKED)
+$(call stamp,$(TOP)/4_cts.odb,$(TOP)/3_dpl.odb,flow/txpwm/cts.tcl $(TOP_CLOCKED),$(TOP_SETTINGS))
+$(TOP)/4_cts.odb:
 	$(call openroad_stage,txpwm,flow/txpwm/cts.tcl)
 
-$(TOP)/5_grt.odb: $(TOP)/4_cts.odb flow/common/route.tcl flow/common/congestion.tcl $(TOP_CLOCKED)
+$(call stamp,$(TOP)/5_grt.odb,$(TOP)/4_cts.odb,flow/common/route.tcl flow/common/congestion.tcl $(TOP_CLOCKED), \
+  $(TOP_SETTINGS))
+$(TOP)/5_grt.odb:
 	$(call openroad_stage,txpwm,flow/common/route.tcl)
 
-$(TOP)/5_drt.odb: $(TOP)/5_grt.odb flow/common/detail_route.tcl $(TOP_CLOCKED)
-	$(call openroad_stage,txpwm,flow/common/detail_route.tcl,ROUTE_SOURCE=5_grt ROUTE_TARGET=5_drt)
+$(call stamp,$(TOP)/5_drt.odb,$(TOP)/5_grt.odb,flow/common/detail_route.tcl $(TOP_CLOCKED), \
+  $(TOP_SETTINGS) ROUTE_SOURCE=5_grt ROUTE_TARGET=5_drt)
+$(TOP)/5_drt.odb:
+	$(call openroad_stage,txpwm,flow/common/detail_route.tcl)
 
 # Repair the last misses on the extracted wires, then route the repaired netlist again
-$(TOP)/5_eco_grt.odb: $(TOP)/5_drt.odb flow/common/eco.tcl flow/common/congestion.tcl $(TOP_CLOCKED)
+$(call stamp,$(TOP)/5_eco_grt.odb,$(TOP)/5_drt.odb,flow/common/eco.tcl flow/common/congestion.tcl $(TOP_CLOCKED), \
+  $(TOP_SETTINGS))
+$(TOP)/5_eco_grt.odb:
 	$(call openroad_stage,txpwm,flow/common/eco.tcl)
 
-$(TOP)/5_eco.odb: $(TOP)/5_eco_grt.odb flow/common/detail_route.tcl $(TOP_CLOCKED)
-	$(call openroad_stage,txpwm,flow/common/detail_route.tcl,ROUTE_SOURCE=5_eco_grt ROUTE_TARGET=5_eco)
+$(call stamp,$(TOP)/5_eco.odb,$(TOP)/5_eco_grt.odb,flow/common/detail_route.tcl $(TOP_CLOCKED), \
+  $(TOP_SETTINGS) ROUTE_SOURCE=5_eco_grt ROUTE_TARGET=5_eco)
+$(TOP)/5_eco.odb:
+	$(call openroad_stage,txpwm,flow/common/detail_route.tcl)
 
-$(TOP)/6_final.odb: $(TOP)/5_eco.odb flow/common/final.tcl $(TOP_CLOCKED)
-	$(call openroad_stage,txpwm,flow/common/final.tcl,ROUTED_STAGE=5_eco)
+$(call stamp,$(TOP)/6_final.odb,$(TOP)/5_eco.odb,flow/common/final.tcl $(TOP_CLOCKED),$(TOP_SETTINGS) ROUTED_STAGE=5_eco)
+$(TOP)/6_final.odb:
+	$(call openroad_stage,txpwm,flow/common/final.tcl)
 
-$(TOP)/6_final.def: $(TOP)/6_final.odb
-
-$(TOP)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(TILE)/abstract/txpwm_tile.lef
+$(call stamp,$(TOP)/klayout.lyt,,$(KLAYOUT_TECH) $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(TILE)/abstract/txpwm_tile.lef)
+$(TOP)/klayout.lyt:
 	$(call klayout_tech,$(TOP),$(SRAM_DIR)/lef/$(SRAM_NAME).lef $(abspath $(TILE)/abstract/txpwm_tile.lef))
 
 # The SRAM LEF also holds the bit-cell kit's edge and corner cells, which the design never places and whose
 # layout is not in the SRAM's GDS
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(KIT_GDS) $(TILE)/6_final.gds
-	$(call stream_out,txpwm,$(KIT_GDS) $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(abspath $(TILE)/6_final.gds),RM_IHPSG13_1P_BITKIT_.*)
+TOP_GDS_FILES := $(KIT_GDS) $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(TILE)/6_final.gds
+$(call stamp,$(TOP)/6_final.gds,$(TOP)/6_final.odb $(TOP)/klayout.lyt,$(TOP_GDS_FILES) $(STREAM_OUT), \
+  GDS_ALLOW_EMPTY="RM_IHPSG13_1P_BITKIT_.*")
+$(TOP)/6_final.gds:
+	$(call stream_out,txpwm,$(KIT_GDS) $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(abspath $(TILE)/6_final.gds))
 
 # Top views, one corner a session as for the tile
-$(TOP)/abstract/model.sdc: constraints/txpwm_func.sdc
+$(call stamp,$(TOP)/abstract/model.sdc,,constraints/txpwm_func.sdc)
+$(TOP)/abstract/model.sdc:
 	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' constraints/txpwm_func.sdc > $@
+	$(keep_stamp)
 
-$(TOP)/abstract/txpwm_%.lib: $(TOP)/6_final.odb $(TOP)/abstract/model.sdc flow/common/abstract.tcl $(COMMON) $(TILE_VIEWS)
-	$(call openroad_stage,txpwm,flow/common/abstract.tcl,CORNER=$* SDC_FILE=$(TOP)/abstract/model.sdc VIEW_SOURCE=6_final)
+$(foreach corner,$(CORNERS),$(call stamp,$(TOP)/abstract/txpwm_$(corner).lib,$(TOP)/6_final.odb $(TOP)/abstract/model.sdc, \
+  flow/common/abstract.tcl $(TOP_INPUTS),$(TOP_SETTINGS) CORNER=$(corner) SDC_FILE=$(TOP)/abstract/model.sdc VIEW_SOURCE=6_final))
+$(TOP)/abstract/txpwm_%.lib:
+	$(call openroad_stage,txpwm,flow/common/abstract.tcl)
 
 $(TOP)/abstract/txpwm.lef: $(TOP)/abstract/txpwm_slow.lib
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints by mode
-HANDOFF := build/handoff
 TOP_VIEWS := $(TOP)/abstract/txpwm.lef $(foreach corner,$(CORNERS),$(TOP)/abstract/txpwm_$(corner).lib)
 
+# Whole sign-off: layouts and views of both levels, the signoff command at each level, then the own checks
+.PHONY: signoff
+signoff: $(TILE)/6_final.gds $(TILE_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
+	bash scripts/signoff.sh
+
+# Hand-off views of both levels from the current build; the script rebuilds no stage
 .PHONY: handoff
-handoff: $(TILE)/6_final.gds $(TILE_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
-	@for level in txpwm_tile txpwm; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
-	  echo "Hand-off views of $$level:"; ls -l $(HANDOFF)/$$level; \
+handoff:
+	bash scripts/handoff.sh
+
+# Adopt an existing build once: write the stamps of the stage targets there without running any stage, and
+# keep each as the stamp that its target was built from. This asserts that the build was made from the inputs of
+# this checkout. The inner make is named through a variable, so that make -n only prints it.
+STAMPS_MAKE := $(MAKE) -s --no-print-directory
+ADOPTED = $(wildcard $(STAMPED))
+.PHONY: stamps
+stamps:
+	$(if $(ADOPTED),$(STAMPS_MAKE) $(addprefix -o ,$(STAMPED)) $(ADOPTED:%=%.stamp))
+	@for target in $(ADOPTED); do \
+	  cp $$target.stamp $$target.built; \
+	  echo "Adopted $$target"; \
 	done
 
-# Whole sign-off: both levels built to GDS, the signoff command at each level, then the own checks
-.PHONY: signoff
-signoff: handoff
-	bash scripts/signoff.sh
+FORCE:
 
 # CI gate: the tile placed, then constraints, legality and supplies checked in each mode
 .PHONY: ci-place
