@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CO
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 # Settings that the own stages take from a level's configuration
-STAGE_SETTINGS := SDC_FILE CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
+STAGE_SETTINGS := SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
   GPL_TIMING_DRIVEN GPL_OVERFLOW MAX_WIRE_LENGTH REMOVE_ABC_BUFFERS MACRO_PLACE_HALO \
   SETUP_SLACK_MARGIN
 read_settings = $(shell MAKEFLAGS= make -s --no-print-directory -f flow/$(1)/config.mk DESIGN_CONFIG=flow/$(1)/config.mk \
