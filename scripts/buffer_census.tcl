@@ -19,6 +19,7 @@ set purposes {
     clock_wire      {clock_tree_synthesis}           {clock long-wire repair (wire* on clock nets)}
     output_skew     {flow cts.tcl}                   {output bank channel balancing (output_skew_*)}
     sram_clock      {flow cts.tcl}                   {SRAM data register clock delay (*_data_clock_*)}
+    tile_clock      {flow cts.tcl}                   {tile clock delay against the output bank (tile_clock_*)}
     hold            {repair_timing -hold}            {hold repair delay cells and buffers (hold*)}
     setup           {repair_timing -setup}           {setup repair buffers (rebuffer*, split*)}
     fanout          {repair_design}                  {fanout repair (fanout*)}
@@ -32,7 +33,7 @@ set purposes {
     tie_sram        {floorplan}                      {tie cells on SRAM pins (sram_tie*)}
     tie_other       {floorplan}                      {other tie cells}
 }
-set repeater_purposes {clock_tree clock_load clock_balance clock_wire output_skew sram_clock hold setup fanout wire
+set repeater_purposes {clock_tree clock_load clock_balance clock_wire output_skew sram_clock tile_clock hold setup fanout wire
     input_port output_port}
 
 proc is_repeater {master} {
@@ -103,6 +104,7 @@ proc repeater_purpose {name inputs outputs} {
     if {[regexp {^wire\d+$} $name] && $clock_in && $clock_out} { return clock_wire }
     if {[regexp {^output_skew_\d+_\d+$} $name] && $clock_in && $clock_out} { return output_skew }
     if {[regexp {_data_clock_\d+_\d+$} $name] && $clock_in && $clock_out} { return sram_clock }
+    if {[regexp {^tile_clock_\d+_\d+$} $name] && $clock_in && $clock_out} { return tile_clock }
     if {$clock_in || $clock_out} { return {} }
     if {[regexp {^hold\d+$} $name]} { return hold }
     if {[regexp {^(rebuffer|split)\d+$} $name]} { return setup }
@@ -201,7 +203,7 @@ puts $rule
 
 # Sum up by group
 set groups {
-    {clock tree and its balancing} {clock_tree clock_load clock_balance clock_wire output_skew sram_clock}
+    {clock tree and its balancing} {clock_tree clock_load clock_balance clock_wire output_skew sram_clock tile_clock}
     {hold repair} {hold}
     {setup repair} {setup}
     {fanout, long-wire and slew repair} {fanout wire}
