@@ -26,9 +26,14 @@ run_check() {
   echo "$verdict $name ($(( $(date +%s) - start )) s, log $out/$name.log)" | tee -a "$summary"
 }
 
-# Run the signoff command at each level, the tile first, since the top's levels check reads the tile's run
+# Run the signoff command at each level, the tile first, since the top's levels check reads the tile's run.
+# SIGNOFF_RECORD=1 renews runs/signoff.csv after a change that moves the main figures.
+record=()
+if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
+  record=(--record)
+fi
 for level in txpwm_tile txpwm; do
-  run_check "signoff_$level" signoff run signoff/$level.toml --out "$out/$level" -j "$cores"
+  run_check "signoff_$level" signoff run signoff/$level.toml --out "$out/$level" -j "$cores" "${record[@]}"
   verdict=$(grep -h '^SIGNOFF' "$out/signoff_$level.log" | tail -1)
   echo "signoff_$level: ${verdict:-no SIGNOFF line}" | tee -a "$summary"
   if [[ $verdict != "SIGNOFF PASS"* ]] && ! grep -q "^FAIL signoff_$level" "$summary"; then
