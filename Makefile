@@ -387,6 +387,12 @@ figures:
 	  done; \
 	done; true
 
+# Own proof of the level search's ready time after two pulse widths
+.PHONY: formal
+formal:
+	mkdir -p build/formal
+	cd tb/formal && sby -f --prefix ../../build/formal/ready_final ready_final.sby
+
 # Landing checks, as the README gives them
 .PHONY: ci
 ci:

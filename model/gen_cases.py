@@ -64,6 +64,17 @@ def pair_delays(bases, offset):
     return delays
 
 
+def reach_point(rng, point):
+    # Find a carrier word and a sample that give the point value at apodization 4095
+    while True:
+        word = rng.randrange(max(0, 8 - point), min(16383, 65527 - point) + 1)
+        target = point - 32768 + word
+        sample = next((w for w in range(target - 10, target + 11)
+                       if -32768 <= w <= 32767 and model.scale(w, 4095) == target), None)
+        if sample is not None:
+            return sample, word
+
+
 # Cases
 
 # Point values of each level, from level 0 to level 4
@@ -195,13 +206,7 @@ def near_units():
     wave = []
     carrier = []
     for point in [value for pair in pairs for value in pair]:
-        while True:
-            word = rng.randrange(max(0, 8 - point), min(16383, 65527 - point) + 1)
-            target = point - 32768 + word
-            sample = next((w for w in range(target - 10, target + 11)
-                           if -32768 <= w <= 32767 and model.scale(w, 4095) == target), None)
-            if sample is not None:
-                break
+        sample, word = reach_point(rng, point)
         wave.append(sample)
         carrier.append(word)
     delays = phase_delays(0)[:16] + phase_delays(40)[:16]
@@ -220,17 +225,72 @@ def late_steps():
         current = rng.choice([value for value in range(5) if abs(value - current) >= 2])
         low, high = THRESHOLD_POINTS[current]
         point = rng.randrange(max(low, -16000), min(high, 65000) + 1)
-        while True:
-            word = rng.randrange(max(0, 8 - point), min(16383, 65527 - point) + 1)
-            target = point - 32768 + word
-            sample = next((w for w in range(target - 10, target + 11)
-                           if -32768 <= w <= 32767 and model.scale(w, 4095) == target), None)
-            if sample is not None:
-                break
+        sample, word = reach_point(rng, point)
         wave.append(sample)
         carrier.append(word)
     delays = [4 * rng.randrange(8) + (c + 3) % 4 for c in range(32)]
     return model.Config(1, 32, delays, [4095] * 32, wave, carrier)
+
+
+def unit_edges():
+    # Two-level jumps whose first or second crossing lies just above or just below a whole unit, each followed by
+    # a point of the same level. A numerator or denominator error of one part in 64 then moves the truncated time
+    # in either direction. With MINPW 0 and the flat interval after each jump, every crossing shows as a step at its
+    # own time on every phase, and on phase 3 most pairs are held into the next output interval.
+    rng = random.Random(1008)
+    points = []
+    jumps = []
+    current = rng.randrange(16385, 32769)
+    kinds = [(rising, second, below) for rising in (True, False) for second in (False, True) for below in (False, True)]
+    while len(points) < 256:
+        if len(points) < 3 or len(points) % 2 == 0 or len(points) == 255:
+            low, high = THRESHOLD_POINTS[model.level(current)]
+            current = rng.randrange(max(low, -16000), min(high, 65000) + 1)
+            points.append(current)
+            continue
+        rising, second, below = kinds[len(jumps) % len(kinds)]
+        start = points[-1]
+        start_level = model.level(start)
+        if not (start_level <= 2 if rising else start_level >= 2):
+            rising = not rising
+        threshold = start_level + (1 if rising else -1) * (1 if second else 0) + (0 if rising else -1)
+        numerator = model.THRESHOLD * threshold - start if rising else start - model.THRESHOLD * threshold
+        whole = rng.randrange(1, 64)
+        if below:
+            offset = -(64 * numerator) % whole
+            valid = 1 <= offset <= 16
+            denominator = (64 * numerator + offset) // whole
+        else:
+            offset = 64 * numerator % whole
+            valid = offset <= 15
+            denominator = (64 * numerator - offset) // whole
+        end = start + denominator if rising else start - denominator
+        if not valid or not -16000 <= end <= 65000 or model.level(end) != start_level + (2 if rising else -2):
+            # draw another start point of the same level
+            low, high = THRESHOLD_POINTS[start_level]
+            points[-1] = rng.randrange(max(low, -16000), min(high, 65000) + 1)
+            continue
+        jumps.append(len(points))
+        points.append(end)
+        current = end
+
+    wave = []
+    carrier = []
+    for point in points:
+        sample, word = reach_point(rng, point)
+        wave.append(sample)
+        carrier.append(word)
+    delays = [4 * rng.randrange(16) + 2 * (c % 4) for c in range(32)]
+    config = model.Config(1, 0, delays, [4095] * 32, wave, carrier)
+
+    # Check that every crossing of every jump shows as a step at its own time on every channel
+    for result in model.run(config):
+        stamps = {64 * j + moment for j, moment, _ in result.steps}
+        for index in jumps:
+            for fraction, _, _ in model.crossings(points[index - 1], points[index]):
+                model.require(64 * index + result.shift + fraction in stamps,
+                              f"unit_edges: channel {result.channel} misses the crossing at {fraction} of point {index}")
+    return config
 
 
 CASES = {
@@ -246,6 +306,7 @@ CASES = {
     "case5": case5,
     "near_units": near_units,
     "late_steps": late_steps,
+    "unit_edges": unit_edges,
 }
 
 

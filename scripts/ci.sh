@@ -19,6 +19,10 @@ echo "== reference model"
 python3 model/test_model.py | tee "$out/model.log"
 tail -1 "$out/model.log" | grep -q '^PASS$' || { echo "CI FAIL: reference model"; exit 1; }
 
+# prove the level search's ready time, and see the proof fail without its pulse-width assumption
+echo "== formal proof"
+make --no-print-directory formal | tee "$out/formal.log"
+
 # place the tile and hold it to its constraints, floorplan and scan targets
 echo "== tile flow through placement"
 make --no-print-directory NUM_CORES="$cores" ci-place

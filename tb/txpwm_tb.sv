@@ -103,6 +103,7 @@ module txpwm_tb;
   bit clk_stopped = 1'b0;
   bit core_reset_at_edge = 1'b1;
   longint cycle = 0;
+  real clk_edge_time = 0.0;
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -194,10 +195,11 @@ module txpwm_tb;
   bit held_pslverr = 1'b0;
   int hold_faults = 0;
 
-  // Outcome of a transfer cut by a reset
+  // Outcome of a transfer cut by a reset, and of each offset of a sweep
   logic [31:0] race_data;
   bit race_error;
   bit race_done;
+  int sweep_outcome [32];
 
   // Level steps of every channel from the capture, in units after F
   longint step_stamp [CHANNELS][MAX_STEPS];
@@ -1284,6 +1286,7 @@ module txpwm_tb;
         run_vector_case("rand1", 1, 1'b0);
         run_vector_case("rand2", 2, 1'b0);
         run_vector_case("near_units", 0, 1'b0);
+        run_vector_case("unit_edges", 1, 1'b0);
         run_vector_case("extremes", 3, 1'b1);
       end else begin
         run_vector_case("rand3", 0, 1'b0);
@@ -2226,6 +2229,91 @@ module txpwm_tb;
         fail($sformatf("reset sweep: the %s read offsets did not reach both outcomes", what));
     endtask
 
+    // Return one pclk cycle before a select edge whose request edge, two pclk cycles after it, falls half-way
+    // between clk edges. The core then takes the request a fixed number of clk edges after the select.
+    static task automatic align_select();
+      real request;
+      real phase;
+      forever begin
+        @(posedge pclk);
+        request = $realtime + 3.0 * pclk_period_ns - clk_edge_time;
+        phase = request - clk_period_ns * $floor(request / clk_period_ns);
+        if (phase > 0.3 * clk_period_ns && phase < 0.7 * clk_period_ns)
+          break;
+      end
+    endtask
+
+    // rst_n at each core cycle of a table write, from its select edge on. An OKAY write must have landed, and a
+    // refused one leaves the old or the new word, the same in every lane; the neighbours and the other table's
+    // word keep their values.
+    static task automatic table_write_sweep(bit carrier);
+      logic [11:0] address;
+      logic [11:0] other_address;
+      logic [31:0] value;
+      bit agree;
+      int word;
+      int old_word;
+      int new_word;
+      int outcomes [3];
+      string what;
+      string label;
+      what = carrier ? "CARRIER" : "WAVE";
+      for (int i = 0; i < 3; i++)
+        outcomes[i] = 0;
+      for (int offset = 0; offset < sweep_offsets; offset++) begin
+        word = (carrier ? 60 : 20) + offset;
+        address = carrier ? carrier_address(word) : wave_address(word);
+        other_address = carrier ? wave_address(word) : carrier_address(word);
+        if (carrier) begin
+          old_word = shadow_carrier[word];
+          new_word = old_word ^ 14'h1a5a;
+        end else begin
+          old_word = shadow_wave[word];
+          new_word = sign16(32'(old_word ^ 16'h5a5a));
+        end
+        label = $sformatf("rst_n %0d cycles into a %s[%0d] write", offset, what, word);
+        align_select();
+        transfer_with_reset(1'b1, address, 32'(new_word), offset, 1'b1, 1'b0, 0.0);
+        access_after_reset(label, 1'b1);
+        read_word_all_lanes(address, value, agree);
+        if (!carrier)
+          value = 32'(sign16(value));
+        if (!race_done)
+          fail({label, ": write abandoned by rst_n alone"});
+        else if (!race_error && int'(value) != new_word)
+          fail($sformatf("%s: ended OKAY but the word reads 0x%04h, expected 0x%04h", label, value[15:0],
+                         new_word & 16'hffff));
+        else if (race_error && int'(value) != new_word && int'(value) != old_word)
+          fail($sformatf("%s: ended with PSLVERR and the word reads 0x%04h, expected 0x%04h or 0x%04h", label,
+                         value[15:0], old_word & 16'hffff, new_word & 16'hffff));
+        outcomes[race_error ? (int'(value) == new_word ? 1 : 2) : 0]++;
+        sweep_outcome[offset] = race_error ? (int'(value) == new_word ? 1 : 2) : 0;
+        if (int'(value) == new_word) begin
+          if (carrier)
+            shadow_carrier[word] = new_word;
+          else
+            shadow_wave[word] = new_word;
+        end
+
+        // Neighbours and the other table
+        write_ok(ADDR_RBSEL, 32'(offset % LANES));
+        read_ok(address - 12'd4, {label, ", word below"});
+        read_ok(address + 12'd4, {label, ", word above"});
+        read_ok(other_address, {label, ", other table"});
+        write_ok(address, 32'(old_word));
+      end
+      $display("reset sweep, rst_n in a %s write: %0d OKAY, %0d PSLVERR with the word written, %0d PSLVERR without", what,
+               outcomes[0], outcomes[1], outcomes[2]);
+      $write("reset sweep, rst_n in a %s write by offset (0 OKAY, 1 PSLVERR written, 2 PSLVERR not written):", what);
+      for (int offset = 0; offset < sweep_offsets; offset++)
+        $write(" %0d", sweep_outcome[offset]);
+      $display("");
+
+      // Both refused outcomes show that a reset met the write on each side of the cycle in which it reaches the SRAMs
+      if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0)
+        fail($sformatf("reset sweep: the %s write offsets did not reach all three outcomes", what));
+    endtask
+
     static task automatic test_reset_sweep();
       logic [31:0] value;
       bit agree;
@@ -2238,32 +2326,9 @@ module txpwm_tb;
       load_case("r1");
       program_case();
 
-      // rst_n at each core cycle of a table write
-      for (int i = 0; i < 3; i++)
-        outcomes[i] = 0;
-      for (int offset = 0; offset < sweep_offsets; offset++) begin
-        word = 20 + offset;
-        old_word = shadow_wave[word];
-        new_word = sign16(32'(old_word ^ 16'h5a5a));
-        transfer_with_reset(1'b1, wave_address(word), 32'(new_word), offset, 1'b1, 1'b0, 0.0);
-        access_after_reset($sformatf("rst_n %0d cycles into a table write", offset), 1'b1);
-        read_word_all_lanes(wave_address(word), value, agree);
-        if (!race_done)
-          fail("reset sweep: table write abandoned by rst_n alone");
-        else if (!race_error && sign16(value) != new_word)
-          fail($sformatf("reset sweep: table write at offset %0d ended OKAY but WAVE[%0d] reads 0x%04h, expected 0x%04h",
-                         offset, word, value, new_word & 16'hffff));
-        else if (race_error && sign16(value) != new_word && sign16(value) != old_word)
-          fail($sformatf("reset sweep: WAVE[%0d] reads 0x%04h, expected 0x%04h or 0x%04h", word, value,
-                         old_word & 16'hffff, new_word & 16'hffff));
-        outcomes[race_error ? (sign16(value) == new_word ? 1 : 2) : 0]++;
-        write_ok(ADDR_RBSEL, 32'(offset % LANES));
-        read_ok(wave_address(word - 1), "neighbour word below");
-        read_ok(wave_address(word + 1), "neighbour word above");
-        write_ok(wave_address(word), 32'(old_word));
-      end
-      $display("reset sweep, rst_n in a table write: %0d OKAY, %0d PSLVERR with the word written, %0d PSLVERR without",
-               outcomes[0], outcomes[1], outcomes[2]);
+      // rst_n at each core cycle of a WAVE and a CARRIER write
+      table_write_sweep(1'b0);
+      table_write_sweep(1'b1);
 
       // rst_n at each core cycle of a register read
       for (int i = 0; i < 3; i++)
@@ -2475,6 +2540,9 @@ module txpwm_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
 
   // Drive the APB inputs at the falling pclk edge with the values that the bench set at the rising one.
   // A nonblocking write from a class task does not wake the block's combinational logic in Verilator 5.046,
