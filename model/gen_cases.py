@@ -234,9 +234,9 @@ def late_steps():
 
 def unit_edges():
     # Two-level jumps whose first or second crossing lies just above or just below a whole unit, each followed by
-    # a point of the same level. A numerator or denominator error of one part in 64 then moves the truncated time
-    # in either direction. With MINPW 0 and the flat interval after each jump, every crossing shows as a step at its
-    # own time on every phase, and on phase 3 most pairs are held into the next output interval.
+    # a point of the same level, so that a numerator off by one moves the truncated time either way. With MINPW 0
+    # and the flat interval after each jump, every crossing shows as a step at its own time on every phase, and on
+    # phase 3 most pairs are held into the next output interval.
     rng = random.Random(1008)
     points = []
     jumps = []
