@@ -1,4 +1,4 @@
-// Ready time after two held steps
+// Ready time check of the level search
 
 module ready_final_check
   import txpwm_pkg::*;
