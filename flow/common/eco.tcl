@@ -18,10 +18,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_corner_slack routed
 
-# Repair slew and capacitance with a margin, since sign-off times the slow corner with 1.12 times the extracted
-# capacitance.
-# Then repair setup with a margin for the step to sign-off's timing, which read the routed top's worst path
-# 0.5 ns below this extraction, and hold with scan_en free, as in the earlier stages.
+# Repair slew and capacitance with a margin, since the nets that the repair changes are routed again.
+# Then repair setup and hold, with scan_en free as in the earlier stages. This extraction is sign-off's, and the
+# margins cover the reroute: in run P11 setup fell by 0.28 ns and hold by 0.055 ns from the repaired figures to
+# the final database.
 # The repair estimates the nets it changes from a global route, while every other net keeps its extracted wires.
 # The guides kept from before the detailed route miss pins of some nets, so the design is routed globally again,
 # with the layers derated as in the top's global route stage.
@@ -34,7 +34,7 @@ global_route
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 15 -verbose
 set setup_margin 0.3
-set hold_margin 0.05
+set hold_margin 0.08
 repair_timing -setup -setup_margin $setup_margin -verbose
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
@@ -67,8 +67,9 @@ if {$overflow} {
     error "the ECO's global route left an overflow of $overflow"
 }
 
-# Repair slew and capacitance again on the new global route, whose wires differ from the first. Sign-off times
-# the slow corner with 1.12 times the extracted capacitance, so the margins are 20%.
+# Repair slew and capacitance again on the new global route, whose wires differ from the first. In run P11 the
+# extracted wires read the worst slew 15% and the worst capacitance 20% above this global route (0.47 to
+# 0.54 ns, 0.05 to 0.06 pF), so the margins are 20%.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20 -verbose

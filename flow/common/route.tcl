@@ -52,8 +52,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_design.rpt
 
-# Repair setup to a small margin and hold with scan_en free, as after the tree. The top keeps more margin for
-# its long nets, whose extracted delay reads up to 0.3 ns above the estimate.
+# Repair setup to a margin and hold with scan_en free, as after the tree. In run P11 the tile gained 0.17 ns of
+# setup from here to its extracted routed wires and the top lost 0.04 ns, and hold fell by 0.01 and 0.04 ns,
+# which the hold margin covers. The top repairs to 0.3 ns so that its ECO, whose reroute cost 0.28 ns in P11,
+# starts with setup in hand.
 estimate_parasitics -global_routing
 report_corner_slack design_repaired
 set setup_margin [expr {$level eq "txpwm" ? 0.3 : 0.05}]

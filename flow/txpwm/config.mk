@@ -50,5 +50,5 @@ export GPL_TIMING_DRIVEN = 0
 # the SRAM and tile blockages and then diverges (GPL-0305), with the SRAM tie cells fixed outside the halos too
 export GPL_OVERFLOW = 0.15
 # Repair setup to 0.4 ns of slack at placement. The ideal clocks here miss the skew of the tree built later,
-# and legalization after the repair loses about 0.1 ns.
+# which took 0.30 ns from the top's worst path in run P11, and legalization after the repair loses about 0.1 ns.
 export SETUP_SLACK_MARGIN = 0.4

@@ -159,11 +159,14 @@ report_clock_figures clock_tree
 report_clock_groups clock_tree
 report_corner_slack port_budgets
 
-# Repair setup with margin, since wires read worse at global route than on placement estimates
+# Repair setup with margin, since wires read worse at global route than on placement estimates: 0.89 ns worse
+# in run P11, which the route stage repairs again
 set setup_margin 0.3
 repair_timing -setup -setup_margin $setup_margin -verbose
 
-# Repair hold with scan_en free, so that the scan chains' shift paths get their hold buffers too
+# Repair hold with scan_en free, so that the scan chains' shift paths get their hold buffers too. The margin
+# covers part of the step to global route, where hold fell from 0.052 to -0.077 ns in run P11 and the route
+# stage repaired it again.
 set hold_margin 0.05
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable

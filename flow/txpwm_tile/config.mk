@@ -38,5 +38,5 @@ export GPL_TIMING_DRIVEN = 0
 # Stop global placement at 10% overflow and let legalization settle the rest
 export GPL_OVERFLOW = 0.10
 # Repair setup to 0.4 ns of slack at placement. The ideal clocks here miss the skew of the tree built later,
-# and legalization after the repair loses about 0.1 ns.
+# which took 0.17 ns from the tile's worst path in run P11, and legalization after the repair loses about 0.1 ns.
 export SETUP_SLACK_MARGIN = 0.4

@@ -37,12 +37,13 @@ estimate_parasitics -placement
 report_clock_figures clock_tree
 report_corner_slack port_budgets
 
-# Repair setup with margin, since wires read worse at global route than on placement estimates
+# Repair setup with margin, since wires read worse at global route than on placement estimates: 0.83 ns worse
+# in the tile and 0.89 ns in the top in run P11, which the route stage repairs again
 set setup_margin 0.3
 repair_timing -setup -setup_margin $setup_margin -verbose
 
 # Repair hold with scan_en free, so that the scan chains' shift paths get their hold buffers too.
-# A small margin covers the step from estimated to extracted wires.
+# The margin covers the step to global route, where hold stood at 0.045 ns after 0.043 here in run P11.
 set hold_margin 0.05
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
