@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# Hand-off scripts against spoiled inputs
+
+set -u
+cd "$(dirname "$0")/.."
+
+# Good inputs as the scripts take them; each spoiled copy below must fail its own way
+build=${HANDOFF_BUILD:-build}
+signoff=${HANDOFF_SIGNOFF:-$build/signoff}
+views=${HANDOFF_OUT:-$build/handoff}
+work=build/handoff_test
+rm -rf "$work"
+mkdir -p "$work"
+failures=0
+
+for file in "$build/txpwm/6_final.gds" "$signoff/txpwm/report.json" "$views/txpwm_tile/manifest.txt"; do
+    if [[ ! -s $file ]]; then
+        echo "FAIL: no input $file; run scripts/handoff.sh first"
+        exit 1
+    fi
+done
+
+# Run a script with settings; keep its output and exit code
+run_case() {
+    local name=$1 script=$2
+    shift 2
+    echo "Running case $name"
+    env "$@" bash "$script" > "$work/$name.log" 2>&1
+    echo $? > "$work/$name.rc"
+}
+
+# Expect a non-zero exit, the script's final FAIL line and a line that matches a pattern
+expect_fail() {
+    local name=$1 verdict=$2 pattern=$3
+    local rc
+    rc=$(cat "$work/$name.rc")
+    if [[ $rc -ne 0 ]] && grep -q "^$verdict FAIL" "$work/$name.log" && grep -qE "$pattern" "$work/$name.log"; then
+        echo "ok     $name: $(grep -E "$pattern" "$work/$name.log" | head -1 | cut -c1-150)"
+    else
+        echo "MISSED $name: exit $rc, no line '$pattern' (see $work/$name.log)"
+        failures=$((failures + 1))
+    fi
+}
+
+# Link a copy of a folder file by file, so that one file can be swapped without touching the original
+link_copy() {
+    mkdir -p "$(dirname "$2")"
+    cp -rs "$(realpath "$1")" "$2"
+}
+
+# Hand off an empty build
+mkdir -p "$work/empty"
+run_case empty_build scripts/handoff.sh HANDOFF_BUILD="$work/empty" HANDOFF_OUT="$work/empty/handoff" \
+    HANDOFF_WORK="$work/empty/handoff_work"
+expect_fail empty_build HANDOFF "^  $work/empty/txpwm_tile/6_final_slow.spef$"
+
+# Link a copy of the build with one file swapped for another, and hand it off
+spoiled_build() {
+    local name=$1 file=$2 replacement=$3 level
+    for level in txpwm_tile txpwm; do
+        link_copy "$build/$level" "$work/$name/$level"
+    done
+    ln -sf "$(realpath "$build/$replacement")" "$work/$name/$file"
+    run_case "$name" scripts/handoff.sh HANDOFF_BUILD="$work/$name" HANDOFF_SIGNOFF="$signoff" \
+        HANDOFF_OUT="$work/$name/handoff" HANDOFF_WORK="$work/$name/handoff_work"
+}
+
+# Give the tile's typical parasitics as its slow ones
+spoiled_build typ_as_slow txpwm_tile/6_final_slow.spef txpwm_tile/6_final_typ.spef
+expect_fail typ_as_slow HANDOFF "^FAIL spef-txpwm_tile-slow: .* has \*C_UNIT '1 PF', not 1.12 PF"
+
+# Hand off a top layout that sign-off never saw
+spoiled_build other_gds txpwm/6_final.gds txpwm_tile/6_final.gds
+expect_fail other_gds HANDOFF "^FAIL txpwm: .*other_gds/txpwm/6_final.gds is not the file that sign-off read"
+
+# Let sign-off have timed the tile's slow corner with the typical corner's reference register
+link_copy "$signoff" "$work/other_reference/signoff"
+timing=$work/other_reference/signoff/txpwm_tile/timing/func
+ln -sf "$(realpath "$timing/typ_1p20V_25C/effective.sdc")" "$timing/slow_1p08V_125C/effective.sdc"
+run_case other_reference scripts/handoff.sh HANDOFF_BUILD="$build" HANDOFF_SIGNOFF="$work/other_reference/signoff" \
+    HANDOFF_OUT="$work/other_reference/handoff" HANDOFF_WORK="$work/other_reference/handoff_work"
+expect_fail other_reference HANDOFF "^FAIL read-txpwm_tile_func_slow: .* sets other constraints than sign-off timed"
+
+# Time the good tile views; they must pass
+run_case good_tile scripts/handoff_timing.sh HANDOFF_OUT="$views" HANDOFF_SIGNOFF="$signoff" \
+    HANDOFF_TIMING_WORK="$work/good_tile/handoff_timing" HANDOFF_TIMING_LEVELS=txpwm_tile
+if [[ $(cat "$work/good_tile.rc") -eq 0 ]] && grep -q "^HANDOFF TIMING PASS" "$work/good_tile.log"; then
+    echo "ok     good_tile: $(grep -c '^PASS' "$work/good_tile.log") items passed"
+else
+    echo "MISSED good_tile: the good tile views failed (see $work/good_tile.log)"
+    failures=$((failures + 1))
+fi
+
+# Hand the committed SDC over in place of the export
+link_copy "$views/txpwm_tile" "$work/committed_sdc/txpwm_tile"
+ln -sf "$(realpath constraints/txpwm_tile_func.sdc)" "$work/committed_sdc/txpwm_tile/txpwm_tile_func_slow.sdc"
+run_case committed_sdc scripts/handoff_timing.sh HANDOFF_OUT="$work/committed_sdc" HANDOFF_SIGNOFF="$signoff" \
+    HANDOFF_TIMING_WORK="$work/committed_sdc/handoff_timing" HANDOFF_TIMING_LEVELS=txpwm_tile
+expect_fail committed_sdc "HANDOFF TIMING" "^FAIL sdc-txpwm_tile_func_slow: .* still needs this machine's files"
+
+# Drop the reference pins, so the port budgets count from the clock port instead of the registers
+link_copy "$views/txpwm_tile" "$work/no_reference/txpwm_tile"
+rm "$work/no_reference/txpwm_tile/txpwm_tile_func_fast.sdc"
+sed 's/ -reference_pin \[get_pins {[^}]*}\]//' "$views/txpwm_tile/txpwm_tile_func_fast.sdc" \
+    > "$work/no_reference/txpwm_tile/txpwm_tile_func_fast.sdc"
+run_case no_reference scripts/handoff_timing.sh HANDOFF_OUT="$work/no_reference" HANDOFF_SIGNOFF="$signoff" \
+    HANDOFF_TIMING_WORK="$work/no_reference/handoff_timing" HANDOFF_TIMING_LEVELS=txpwm_tile
+expect_fail no_reference "HANDOFF TIMING" "^FAIL txpwm_tile func fast_1p32V_m40C hold"
+
+# Give the tile's typical parasitics as its slow ones
+link_copy "$views/txpwm_tile" "$work/typ_spef/txpwm_tile"
+ln -sf "$(realpath "$views/txpwm_tile/txpwm_tile_typ.spef")" "$work/typ_spef/txpwm_tile/txpwm_tile_slow.spef"
+run_case typ_spef scripts/handoff_timing.sh HANDOFF_OUT="$work/typ_spef" HANDOFF_SIGNOFF="$signoff" \
+    HANDOFF_TIMING_WORK="$work/typ_spef/handoff_timing" HANDOFF_TIMING_LEVELS=txpwm_tile
+expect_fail typ_spef "HANDOFF TIMING" "^FAIL txpwm_tile (func|shift) slow_1p08V_125C setup"
+
+if [[ $failures -ne 0 ]]; then
+    echo "Hand-off test: $failures expectations missed"
+    exit 1
+fi
+echo "Hand-off test: every spoiled input caught"
