@@ -151,6 +151,25 @@ Each has a comment with the step that P11 measured:
    * - ECO, slew 20% and capacitance 20% on its second global route
      - the extracted wires read the worst slew 15% and the worst capacitance 20% higher (0.47 to 0.54 ns, 0.05 to 0.06 pF)
 
+Own checks
+----------
+
+The own checks of the run's ``scripts/signoff.sh`` passed, except flat timing, which at that commit still read the kit's Liberty and counted the tile flops into the port reference:
+
+::
+
+    FAIL fast func hold: WNS -0.023 ns, TNS -0.023 ns over the 2000 worst endpoints between registers (ports, judged at each level: WNS -0.042 ns)
+
+The flat timing script now reads the platform's Liberty and takes its port reference from the top's own registers, as the top's sign-off does.
+Run on P11's sign-off netlists and parasitics at the fast corner in ``func``, it passed, with the worst hold between registers at +0.010 ns, sign-off's own figure:
+
+::
+
+    PASS fast func hold: WNS 0.010 ns, TNS 0.000 ns over the 2000 worst endpoints between registers
+    PASS fast func hold port tx_code: 608 of 608 timed, WNS 0.068 ns, u_output_bank.g_channel[1].code_q[3]$_DFF_PN0_/Q to tx_code[22]
+    PASS fast func hold out of tiles: 624 timed endpoints of 624 reached, 0 untimed, WNS 0.122 ns, TNS 0.000 ns
+    FLAT TIMING fast func PASS (0 failed checks, 45 s)
+
 Not checked
 -----------
 
