@@ -301,7 +301,7 @@ $(call stamp,$(TOP)/5_drt.odb,$(TOP)/5_grt.odb,flow/common/detail_route.tcl $(TO
 $(TOP)/5_drt.odb:
 	$(call openroad_stage,txpwm,flow/common/detail_route.tcl)
 
-# Repair the last misses on the extracted wires, then route the repaired netlist again
+# Repair the last misses on the extracted wires, then route the nets that the repair changed
 $(call stamp,$(TOP)/5_eco_grt.odb,$(TOP)/5_drt.odb,flow/common/eco.tcl flow/common/congestion.tcl $(TOP_CLOCKED), \
   $(TOP_SETTINGS))
 $(TOP)/5_eco_grt.odb:

@@ -14,6 +14,50 @@ if {![grt::have_routes]} {
     error "$build/$input_stage.odb holds no global routes"
 }
 
+# List the shapes of a net's wire, vias by name and wires by layer
+proc wire_shapes {wire} {
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    set shapes {}
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set name [$via getName]
+            } else {
+                set name [[$shape getTechLayer] getName]
+            }
+            set box [$shape getBox]
+            lappend shapes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+# Record the wires that an ECO's input keeps. Their nets lose the non-default rule until the route is done:
+# read back with it, the pin vias of the clock nets break the rule's double spacing to the rails, although the
+# router laid them so, and it would route nearly every clock net again.
+set block [ord::get_db_block]
+set kept_shapes [dict create]
+set kept_rules {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    dict set kept_shapes [$net getName] [wire_shapes $wire]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend kept_rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+puts "Routed nets in $input_stage: [dict size $kept_shapes], [expr {[llength $kept_rules] / 2}] of them with a non-default rule"
+
 # Fill the rows with plain fill cells before routing, so the router sees them. Decap cells are left out,
 # because they break the kit's rule M1.b.
 set fill_masters {}
@@ -46,6 +90,9 @@ while {[check_antennas -report_file $build/reports/${output_stage}_antennas.rpt]
     global_connect
     tee -variable route_log [list detailed_route {*}$route_args]
 }
+foreach {net rule} $kept_rules {
+    $net setNonDefaultRule $rule
+}
 tee -variable antenna_log [list check_antennas -report_file $build/reports/${output_stage}_antennas.rpt]
 if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
     error "no antenna count in check_antennas' report"
@@ -68,6 +115,29 @@ puts "FIGURE detailed route violations: $violations in the last pass, $listed in
 
 report_cells detailed_route
 report_utilization
+
+# Count the nets whose wires the route kept, and list the others
+if {[dict size $kept_shapes]} {
+    set rerouted {}
+    dict for {name shapes} $kept_shapes {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_shapes [$net getWire]] ne $shapes} {
+            lappend rerouted $name
+        }
+    }
+    set handle [open $build/reports/${output_stage}_rerouted.txt w]
+    puts $handle [join $rerouted \n]
+    close $handle
+    set routed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    set kept [expr {[dict size $kept_shapes] - [llength $rerouted]}]
+    puts "FIGURE detailed route kept wires: $kept of [dict size $kept_shapes] routed nets,\
+        [expr {$routed - $kept}] of $routed nets routed here, [llength $rerouted] of them routed before"
+}
 
 # Stop the flow on a route that did not converge, and keep its database for a look
 if {$violations || $listed || $antenna_nets} {

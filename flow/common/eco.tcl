@@ -12,72 +12,124 @@ read_db $build/5_drt.odb
 set_level_rc $level
 set_level_dont_use
 
+# Keep a copy of each routed wire as the net's global wire. Extraction orders the wires for its own walk and
+# drops the router's patches, and the detailed router then reads an ordered turn into an extended end as a
+# diagonal (DRT-1010), so the router's own wires are put back once the parasitics are written.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    [odb::dbWire_create $net 1] append $wire
+}
+
 # Extract the routed wires and time them at both corners
 read_extracted_parasitics $build/5_eco_before
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_corner_slack routed
 
-# Repair slew and capacitance with a margin, since the nets that the repair changes are routed again.
-# Then repair setup and hold, with scan_en free as in the earlier stages. This extraction is sign-off's, and the
-# margins cover the reroute: in run P11 setup fell by 0.28 ns and hold by 0.055 ns from the repaired figures to
-# the final database.
-# The repair estimates the nets it changes from a global route, while every other net keeps its extracted wires.
-# The guides kept from before the detailed route miss pins of some nets, so the design is routed globally again,
-# with the layers derated as in the top's global route stage.
+# Put the router's wires back, unordered, so that a later extraction orders them again
+foreach net [$block getNets] {
+    set copy [$net getGlobalWire]
+    if {$copy eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+    $net setWireOrdered 0
+}
+
+# Name each instance's master and place, and each net's pins with their instances
+proc instance_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+proc net_pins {block places} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [[$iterm getInst] getName]
+            lappend names [list $inst [[$iterm getMTerm] getName] [dict get $places $inst]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Repair slew and capacitance with margins of 20%, since the nets that the repair changes are estimated from
+# placement until they are routed. In run P11 routed wires read the worst slew 15% and the worst capacitance 20%
+# above their global route (0.47 to 0.54 ns, 0.05 to 0.06 pF).
+# Then repair setup and hold, with scan_en free as in the earlier stages. This extraction is sign-off's, and
+# routing only the changed nets lost no slack on P6's routed top (setup 0.320 ns and hold 0.071 ns both after
+# the repair and in the final database), so the margins are small.
+# Every net that the repair leaves alone keeps its extracted wires, and the nets that it changes are estimated from
+# placement. Estimates from the global route kept in the database stop on guides that miss pins (RSZ-0074).
 remove_fillers
+set places_before [instance_places $block]
+set pins_before [net_pins $block $places_before]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
-global_route
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 15 -verbose
-set setup_margin 0.3
-set hold_margin 0.08
+est::set_parasitics_src placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set setup_margin 0.05
+set hold_margin 0.05
 repair_timing -setup -setup_margin $setup_margin -verbose
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 $scan_enable
 report_corner_slack repaired
+
+# Legalize the new and resized cells around the others, which are locked in place
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+            && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
-global_route -end_incremental
 report_cells eco
 
-# Take every signal wire off and route globally again. The detailed router cannot take up the wires of a routed
-# database here (DRT-1010 on its own jogs), so the next stage routes the repaired netlist in full.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
+# Take off the wires of the nets whose pins changed or moved, and route those nets globally. Antennas are left to
+# the detailed route stage, which checks the routed wires.
+set pins_after [net_pins $block [instance_places $block]]
+set changed {}
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        lappend changed $name
+    }
+}
+set unrouted 0
+foreach name $changed {
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr unrouted
     }
 }
 file mkdir $build/reports
-tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 -verbose \
-    -congestion_report_file $build/reports/5_eco_congestion.rpt]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
-    error "no total overflow in the global router's report"
-}
-puts "FIGURE eco global route overflow: $overflow"
-if {$overflow} {
-    error "the ECO's global route left an overflow of $overflow"
-}
-
-# Repair slew and capacitance again on the new global route, whose wires differ from the first. In run P11 the
-# extracted wires read the worst slew 15% and the worst capacitance 20% above this global route (0.47 to
-# 0.54 ns, 0.05 to 0.06 pF), so the margins are 20%.
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-detailed_placement
+set handle [open $build/reports/5_eco_nets.txt w]
+puts $handle [join [lsort $changed] \n]
+close $handle
+puts "FIGURE eco changed nets: [llength $changed] of [dict size $pins_after], $unrouted routed wires taken off"
 global_route -end_incremental
-repair_antennas -iterations 5 -ratio_margin 20
 global_connect
 check_placement -verbose
-estimate_parasitics -global_routing
-report_corner_slack eco_global_route
 write_db $build/5_eco_grt.odb

@@ -54,8 +54,8 @@ global_route -end_incremental -congestion_report_file $build/reports/5_congestio
 
 # Repair setup to a margin and hold with scan_en free, as after the tree. In run P11 the tile gained 0.17 ns of
 # setup from here to its extracted routed wires and the top lost 0.04 ns, and hold fell by 0.01 and 0.04 ns,
-# which the hold margin covers. The top repairs to 0.3 ns so that its ECO, whose reroute cost 0.28 ns in P11,
-# starts with setup in hand.
+# which the hold margin covers. The top aims at 0.3 ns, so that its ECO on the extracted wires has little to
+# repair: the repair here reached between 0.08 and 0.25 ns in the top's runs P11 and P12.
 estimate_parasitics -global_routing
 report_corner_slack design_repaired
 set setup_margin [expr {$level eq "txpwm" ? 0.3 : 0.05}]
