@@ -169,6 +169,6 @@ Open points
 - The router still moves a few neighbours of the changed nets (8 here), so the kept wires are not locked.
 - New wires keep only the default spacing from the clock nets, whose rule is off during the route.
 - Sign-off checks the clock nets at the LEF's spacing too, so it would not see a new wire closer than the rule.
-- The repair margins of 20% suit the flow's nominal extraction, while sign-off reads the slow corner at 1.12 times its capacitance.
+- This run repaired on the flow's nominal extraction. The flow has since taken sign-off's corner models (run P11), and the ECO as adopted keeps the 20% slew and capacitance margins for the changed nets' placement estimates and repairs setup and hold to 0.05 ns (run P13).
 - The router's pin access covers the whole top on every route (about 2 minutes here), however small the change.
 - Run times come from a machine that other jobs shared, with a load of 10 to 20 on 15 cores.
