@@ -45,16 +45,16 @@ The tile's folder, ``build/handoff/txpwm_tile/``, holds the same views of ``txpw
      - Flat timing with the netlist at the matching corner. They are sign-off's extraction with the kit's OpenRCX rules, with the capacitance scaled by 1.12 for slow (max RC) and by 0.88 for fast (min RC).
      - Resistance spread, since the rules hold one nominal model and all three files carry the same resistances.
    * - Constraints
-     - ``txpwm_func.sdc``, ``txpwm_shift.sdc``
-     - Timing the block with its netlist and parasitics of the same run. They are exported from a timing session, with the reference pin of each port budget written out, so they source no file of the sign-off installation.
-     - Another run's layout, because the reference pin is the register nearest the mean clock arrival of this run's tree.
+     - ``txpwm_func_slow.sdc`` and the like, one for each mode (``func``, ``shift``) and corner (``slow``, ``typ``, ``fast``)
+     - Timing the block with its netlist and the parasitics of the same corner and run. Each is exported from a timing session of its corner, with the reference pin of each port budget written out, so it sources no file of the sign-off installation. Its header gives each clock's mean arrival at that corner.
+     - Another run's layout or another corner, because the reference pin is the register nearest the mean clock arrival of this run's tree at that corner. With the timing views alone, take the mean arrival from the header instead.
    * - Reports
      - ``reports/``
      - The record of what was checked: sign-off's report of each level with its timing reports by mode and corner, and the project's checks (latency, stage balance, fanout, output skew, outline, flat timing, scan flush, reset check).
      - A substitute for your chip-level checks.
    * - Manifest
      - ``manifest.txt``
-     - Checking that the views you hold come from one build. It lists each delivered file with its checksum and the commit it was built from.
+     - Checking that the views you hold come from one build. It lists each delivered file with its size, SHA-256 checksum, source and the command that made it, and the commit of the checkout that ran the hand-off.
      -
 
 Placement and routing
