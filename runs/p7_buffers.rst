@@ -1,5 +1,5 @@
-P7 (draft): what the top's buffers are for
-==========================================
+P7: what the top's buffers are for
+==================================
 
 The signed-off top of run P6 holds 6,958 buffers and delay cells beside 12,508 logic cells, where the tile holds 2,396 beside 18,875.
 This record sorts them by purpose on the final databases of P6 and follows the largest group, hold repair, back to the clock tree.
@@ -331,3 +331,9 @@ The variants stop at the clock tree stage: neither was routed, repaired at globa
 Metal4's RC also changes the tree that the builder builds (101 delay buffers instead of 107, output channels at 2.70 to 2.94 ns instead of 3.07 to 3.45 ns at the slow corner), which sign-off has to judge.
 The slack without hold cells is the slack less the cells' own delay, so it leaves out the small change in load on the driving pin.
 The census names a step by the flow's naming of instances; the per-stage counts come from the logs.
+
+Outcome
+-------
+
+Both changes went into the flow: the Metal4 estimate of the top's clock wires in ``set_level_rc``, and the tile balancing loop in ``flow/txpwm/cts.tcl`` with a floor of 0.12 ns on the tile inputs' hold.
+Run P12 built the top with them, and its final database holds 1,096 hold cells among 5,971 buffers, against 2,041 among 6,958 in P6 (record P12).
