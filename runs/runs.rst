@@ -118,3 +118,99 @@ The record of each run is in the file that the last column names.
      - 12,508 / 6,958 / 2,467
      - 52.2% of rows (83.3% of the core with macros)
      - ``p6_signed_off.rst``
+   * - P7
+     - ceb070d
+     - top (P6 databases)
+     - analysis: buffer census and clock tree stage reruns, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12,508 / 6,958 / 2,467 (P6)
+     - unchanged
+     - ``p7_buffers.rst``
+   * - P8
+     - 7996fa1
+     - top (P6 routed top)
+     - ECO with the changed nets only, to GDS; sign-off of its layout and timing checks (PARTIAL)
+     - +0.196 (sign-off, slow)
+     - 0
+     - +0.053 (sign-off, fast)
+     - not run
+     - 0
+     - P6 netlist plus 36 new nets
+     - unchanged
+     - ``p8_eco_incremental.rst``
+   * - P9
+     - 1f23865
+     - both (P6 build)
+     - dry runs of the stamped Makefile, tile placement from an empty build
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as P6
+     - as P6
+     - ``p9_content_stamps.rst``
+   * - P10
+     - bd97f11
+     - both (P6 build, signed off again)
+     - hand-off views and their timing in plain sta
+     - +0.142 (sta, slow)
+     - 0
+     - +0.060 (sta, fast)
+     - not run
+     - not run
+     - as P6
+     - as P6
+     - ``p10_handoff.rst``
+   * - P11
+     - 18a1494
+     - tile
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.195 (sign-off, slow)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 0
+     - 0
+     - 18,875 / 2,392 / 1,497
+     - 57.7%
+     - ``p11_corner_models.rst``
+   * - P11
+     - 18a1494
+     - top
+     - GDS, sign-off passes every check but record
+     - +0.134 (sign-off, slow)
+     - 0
+     - +0.010 (sign-off, fast)
+     - 0
+     - 0
+     - 12,507 / 6,433 / 2,467
+     - 51.7% of rows
+     - ``p11_corner_models.rst``
+   * - P12
+     - 5d64f76
+     - tile
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.195 (sign-off, slow)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 0
+     - 0
+     - 18,875 / 2,392 / 1,497
+     - 57.7%
+     - ``p12_tile_balance.rst``
+   * - P12
+     - 5d64f76
+     - top
+     - GDS, hold missed by 2 ps after the ECO's full reroute
+     - +0.231 (flow, slow)
+     - 0
+     - -0.002 (flow, fast)
+     - 0
+     - 0
+     - 12,507 / 5,971 / 2,467
+     - 50.7% of rows
+     - ``p12_tile_balance.rst``
