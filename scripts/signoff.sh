@@ -27,13 +27,17 @@ run_check() {
 }
 
 # Run the signoff command at each level, the tile first, since the top's levels check reads the tile's run.
-# SIGNOFF_RECORD=1 renews runs/signoff.csv after a change that moves the main figures.
-record=()
+# SIGNOFF_RECORD=1 renews runs/signoff.csv after a change that moves the main figures, and SIGNOFF_RELEASE=1
+# applies the release bars.
+options=()
 if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
-  record=(--record)
+  options+=(--record)
+fi
+if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+  options+=(--release)
 fi
 for level in txpwm_tile txpwm; do
-  run_check "signoff_$level" signoff run signoff/$level.toml --out "$out/$level" -j "$cores" "${record[@]}"
+  run_check "signoff_$level" signoff run signoff/$level.toml --out "$out/$level" -j "$cores" "${options[@]}"
   verdict=$(grep -h '^SIGNOFF' "$out/signoff_$level.log" | tail -1)
   echo "signoff_$level: ${verdict:-no SIGNOFF line}" | tee -a "$summary"
   if [[ $verdict != "SIGNOFF PASS"* ]] && ! grep -q "^FAIL signoff_$level" "$summary"; then
