@@ -214,3 +214,27 @@ The record of each run is in the file that the last column names.
      - 12,507 / 5,971 / 2,467
      - 50.7% of rows
      - ``p12_tile_balance.rst``
+   * - P13
+     - 7996fa1
+     - tile
+     - GDS, whole sign-off run (SIGNOFF PASS), release 1.0
+     - +0.195 (sign-off, slow)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 0
+     - 0
+     - 18,875 / 2,392 / 1,497
+     - 57.7%
+     - ``p13_release.rst``
+   * - P13
+     - 7996fa1
+     - top
+     - GDS, whole sign-off run (SIGNOFF PASS), own checks pass, release 1.0
+     - +0.228 (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0
+     - 12,507 / 5,959 / 2,467
+     - 50.7% of rows
+     - ``p13_release.rst``

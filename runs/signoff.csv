@@ -1,30 +1,30 @@
 name,figure,value
 txpwm,bench_intervals_per_cycle,8
-txpwm,cell_area_um2,405419
+txpwm,cell_area_um2,394246
 txpwm,channel_intervals_per_ns,1.08006
 txpwm,core_area_um2,3.55838e+06
 txpwm,die_area_um2,3.59248e+06
-txpwm,excepted_endpoints,3886
+txpwm,excepted_endpoints,3906
 txpwm,exceptions,16
-txpwm,hold_slack_ns,0.060275
+txpwm,hold_slack_ns,0.049725
 txpwm,max_delays_ns,47.407
 txpwm,period_ns,7.407
-txpwm,power_mw,105.619
-txpwm,setup_slack_ns,0.141912
+txpwm,power_mw,105.232
+txpwm,setup_slack_ns,0.227942
 txpwm,synth_cells,13444
-txpwm,timed_endpoints,16189
-txpwm,wire_length_um,1.57798e+06
+txpwm,timed_endpoints,16199
+txpwm,wire_length_um,1.55668e+06
 txpwm_tile,bench_intervals_per_cycle,8
-txpwm_tile,cell_area_um2,297919
+txpwm_tile,cell_area_um2,298044
 txpwm_tile,core_area_um2,516360
 txpwm_tile,die_area_um2,528771
 txpwm_tile,excepted_endpoints,386
 txpwm_tile,exceptions,8
-txpwm_tile,hold_slack_ns,0.064687
+txpwm_tile,hold_slack_ns,0.046889
 txpwm_tile,max_delays_ns,47.407
 txpwm_tile,period_ns,7.407
-txpwm_tile,power_mw,16.869
-txpwm_tile,setup_slack_ns,0.213293
+txpwm_tile,power_mw,16.8196
+txpwm_tile,setup_slack_ns,0.19494
 txpwm_tile,synth_cells,20327
 txpwm_tile,timed_endpoints,7483
-txpwm_tile,wire_length_um,726620
+txpwm_tile,wire_length_um,726573

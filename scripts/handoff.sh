@@ -120,7 +120,7 @@ for level in "${levels[@]}"; do
         scale=$(head -20 "$spef" | awk '$1 == "*C_UNIT" && $3 == "PF" { print $2 }')
         if [[ $design != "$level" ]]; then
             fail "spef-$level-$corner" "$spef is of design '$design'"
-        elif [[ $scale != "${corner_scale[$corner]}" ]]; then
+        elif [[ -z $scale ]] || ! awk -v a="$scale" -v b="${corner_scale[$corner]}" 'BEGIN { exit !(a + 0 == b + 0) }'; then
             fail "spef-$level-$corner" "$spef has *C_UNIT '$scale PF', not ${corner_scale[$corner]} PF as sign-off's $corner corner"
         else
             echo "PASS spef-$level-$corner: *C_UNIT $scale PF"

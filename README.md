@@ -6,52 +6,78 @@ It is built in IHP SG13G2 at 135 MHz as the top level `txpwm`, which holds four 
 
 ![Routed top level](runs/pictures/txpwm_routed.png)
 
-The picture shows the routed top level of run P6: the waveform and carrier SRAMs stand in two rows of columns in the north with the APB, register file and sequencer logic around them, the four routed tiles below, and the output registers (purple) in the south strip.
+The picture shows the routed top level of run P13: the waveform and carrier SRAMs stand in two rows of columns in the north with the APB, register file and sequencer logic around them, the four routed tiles below, and the output registers (purple) in the south strip.
 
 ## Targets and results
 
-Figures come from run P6: `make signoff` from a clean checkout of commit c20a8c1 (RTL frozen at 54dcaf0), which rebuilt both levels to GDS, ran `signoff run` at both levels (SIGNOFF PASS at each) and the own checks on the same build, and ended `SIGN-OFF PASS`.
+Figures come from run P13: `make signoff` from a clean checkout of commit 7996fa1 (RTL frozen at 54dcaf0), which brought both levels' layouts up to date, ran `signoff run` at both levels (SIGNOFF PASS at each, the outline goals included) and the own checks on the same build, and ended `SIGN-OFF PASS`.
 Timing is sign-off's, with extracted parasitics, 5% OCV and the kit's slow (1.08 V, 125 C) and fast corners.
 Run records are in `runs/`.
 
 | Target | Specification | Tile | Top | Source |
 |---|---|---|---|---|
-| Core clock at the slow corner, with OCV | 7.407 ns (135 MHz) | +0.213 ns setup slack | +0.142 ns setup slack | `signoff` slack, both modes |
-| Hold at the fast corner | met | +0.065 ns | +0.060 ns | `signoff` slack |
-| Flat timing across the tiles | met | | met at slow and fast in `func` and `shift`: +0.052 ns setup at slow and +0.024 ns hold at fast between registers, +0.142 ns hold into and +0.181 ns out of the tiles at fast | `scripts/flat_timing.sh` |
+| Core clock at the slow corner, with OCV | 7.407 ns (135 MHz) | +0.195 ns setup slack | +0.228 ns setup slack | `signoff` slack, both modes |
+| Hold at the fast corner | met | +0.047 ns | +0.050 ns | `signoff` slack |
+| Flat timing across the tiles, port budgets included | met | | met at slow and fast in `func` and `shift`: +0.195 ns setup at slow and +0.050 ns hold at fast between registers, +0.054 ns hold into and +0.170 ns out of the tiles at fast, ports at least +0.337 ns setup (`scan_out`, slow) and +0.054 ns hold (`scan_in`, fast) | `scripts/flat_timing.sh` |
 | Throughput | 8 intervals per cycle, 1.08 G channel-intervals per second | | 8.000 intervals per cycle, 1.080 G per second | bench run `test=workload` |
 | Latency, read-address register to block output register | at most 16 cycles, identical for every channel and interval | | 10 cycles for all 608 output bits, traced in the final netlists | `scripts/latency.tcl` |
-| Stage balance, routed | every lane stage 60% to 100% of the period | 76.7% to 84.0% | SRAM read 89.4%, tile crossings 18.9% and 40.3% (listed apart) | `scripts/stage_balance.tcl` |
+| Stage balance, routed | every lane stage 60% to 100% of the period | 75.0% to 89.1% | SRAM read 90.4%, tile crossings 15.6% and 23.1% (listed apart) | `scripts/stage_balance.tcl` |
 | Fanout of tile registers after routing | at most 32 sinks | at most 8 | | `scripts/routed_fanout.tcl` |
-| Output skew across the 608 output registers | at most 0.5 ns | | 0.400 ns slow, 0.211 ns typical, 0.126 ns fast | `scripts/output_skew.sh` |
+| Output skew across the 608 output registers | at most 0.5 ns | | 0.183 ns slow, 0.167 ns typical, 0.149 ns fast | `scripts/output_skew.sh` |
 | Tile utilization | 58% | 57.7% after routing | | `scripts/outline.tcl` |
 | Channels between tiles | at most 30 um | | 29.76 um | `scripts/outline.tcl` |
-| Outline | about 2.5:1, long side east-west | 724.80 x 729.54 um | 2998.08 x 1198.26 um, 2.50:1 | `scripts/outline.tcl` |
-| Static IR drop | 1.0% per level | 0.06% | 0.20% | `signoff` ir |
+| Outline | about 2.5:1, long side east-west; die area at most 528,800 um2 (tile) and 3,592,500 um2 (top) | 724.80 x 729.54 um, 528,771 um2 | 2998.08 x 1198.26 um, 3,592,479 um2, 2.50:1 | `scripts/outline.tcl`, `signoff` goals |
+| Static IR drop | 1.0% per level | 0.06% | 0.21% | `signoff` ir |
 | DRC, LVS, antennas | clean, no waiver | clean | clean | `signoff` drc, lvs, antenna |
 | Scan | every chain shifts | 4 chains of 421 or 422 flops | 21 chains, the tile reset pipeline flop passes a 0 | `scripts/scan_flush.sh` |
 | Known outputs after reset | no control output unknown | | `tx_code`, PREADY, PSLVERR and PRDATA known | `scripts/reset_xcheck.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `signoff` coverage |
 | Cells | tile 34,800 and top 18,000 at most | 18,737 logic cells | 12,392 logic cells, 87,340 placed cells at both levels | `signoff` size |
-| Power at the workload | none set | 16.9 mW a tile | 105.6 mW, 67.9 mW of it in the SRAMs | `signoff` power |
+| Power at the workload | none set | 16.8 mW a tile | 105.2 mW, of which the four tiles take 67.3 mW | `signoff` power |
 
 ## State
 
-The design is signed off: both levels pass a whole `signoff run` in both modes at every corner (run P6), and the own checks of the targets that the command does not measure pass on the same build.
+The design is signed off: both levels pass a whole `signoff run` in both modes at every corner (run P13), and the own checks of the targets that the command does not measure pass on the same build.
 No item is open, so the repository holds no `signoff/pending`.
 
+The flow's own timing is sign-off's: the stages read the Liberty that sign-off reads, and the final stage and the ECO extract one SPEF a corner as sign-off does, so the final databases of both levels read the same worst setup and hold slack in the flow and in sign-off (run P11).
+The outline is frozen in the floorplan scripts as fixed numbers (run P11).
+The top's timing ECO routes only the nets that it changes and keeps every other wire (runs P8 and P13).
+A stage is redone only when the content of its inputs changes (run P9).
+
 Weaknesses that remain are listed where they belong:
-- the mutants that no test reaches, in `tb/README.rst`;
+- the mutants that no test reaches, with their reasons, in `tb/README.rst`;
 - the faults found in the plan and in the first sign-off runs, in `doc/design_review.rst`;
 - the gate-level scan and reset simulations run without delays and check no timing, and the reset check covers one power-up case (`tb/README.rst`);
-- flat timing judges paths between registers; port budgets are judged by each level's own sign-off, because `sta` without the database counts the tile flops into the SDC's mean clock arrival;
-- the placement stages are judged with ideal clocks, and the top's global-route estimates use Metal4's capacitance for Metal5, a correction measured on this design only (run P5).
+- flat timing takes its port reference from the top's own registers by narrowing the register list of sign-off's clock arrival helper (`/opt/signoff/sdc.tcl`), so it relies on that helper's internal procedures and fails its `port reference` check if they change; constant outputs and unloaded inputs have no path and are listed, not judged;
+- the placement stages are judged with ideal clocks, and the top's estimates take Metal4's capacitance for Metal5 and Metal4's figures for clock wires, corrections measured on this design only (runs P5 and P7);
+- the ECO's detailed route still moves a few neighbours of the changed nets, and the clock tree's non-default rule is off while it routes, so new wires keep only the default spacing from the clock nets (run P8);
+- a dry run of `make` cannot know what a stage of the same run will write, so after a tile change it lists the top only from the stages that read the tile's changed files; ORFS's own synthesis scripts are not hashed, and `make stamps` trusts the build that it adopts (run P9);
+- the hand-off SDCs give each port budget's reference as a register pin of the netlist, so a timer that reads only the timing views must take the mean arrival from each file's header; the typical-corner SDCs are compared with sign-off's constraints but not timed (run P10);
+- no capture-mode timing is signed off, and `scan_en` and `scan_mode` are untimed constants, so they must change only with both clocks stopped (`doc/integration.rst`).
+
+## Release 1.0
+
+Release 1.0 is the design signed off in run P13 at commit 7996fa1, with the RTL frozen at 54dcaf0.
+The release notes (`doc/release_notes.rst`) list what it holds, its figures and its known limits, and `doc/integration.rst` is the chip team's guide to the hand-off views.
+
+To rebuild and hand off:
+
+```
+make signoff      # both levels' layouts and views, then signoff run at each level and the own checks
+make handoff      # build/handoff/LEVEL/: GDS, LEF, Liberty, netlist, corner SPEFs and SDCs, reports, manifest
+```
+
+`make signoff` writes its verdicts to `build/signoff/summary.txt`.
+From an empty `build/` it took 74 minutes on 8 threads in run P6 and 125 minutes in run P11 on a machine shared with other jobs; run P13, which kept the build of run P12 and redid its stages from routing on, took 83 minutes.
+Closed in this release: the outline goals, the frozen outline, the flow's correlation with sign-off, the ECO on the routed database, stages redone by content, flat timing with port budgets, the directed tests for the bench's survivors, the worst-path excerpts (`runs/paths/`) and the hand-off views.
+Open: the weaknesses listed under State.
 
 ## RTL freeze
 
-The RTL is frozen at commit 54dcaf0 (the RTL of run P6).
+The RTL is frozen at commit 54dcaf0.
 After the freeze every RTL change needs a reason from a report, a review or a failing test.
-The outline at 58% tile utilization is:
+The outline, frozen with it and laid out as fixed numbers by the floorplan stages, is:
 
 | Item | Size |
 |---|---|
@@ -66,19 +92,19 @@ The derivation is in the specification (Floorplan).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, release notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench, its test plan, and the gate-level scan and reset simulations |
+| `tb/` | self-checking testbench, its test plan, the ready-time proof and the gate-level scan and reset simulations |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | synthesis settings and the own openroad stages of both levels |
-| `scripts/` | CI and sign-off scripts, the own checks of targets that `signoff` does not measure, layout picture |
+| `scripts/` | CI, sign-off and hand-off scripts, the own checks of targets that `signoff` does not measure, census and path excerpts, layout picture |
 | `signoff/` | sign-off configuration of each level, with the locked limits and the open items |
 | `runs/` | table of runs, run records, pictures and report excerpts |
 
 ## Tools
 
-The project needs the tools of this machine's EDA installation: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its slang front end, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+The project needs the tools of this machine's EDA installation: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its slang front end, SymbiYosys with z3, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Test command
 
@@ -86,7 +112,7 @@ The project needs the tools of this machine's EDA installation: the `signoff` co
 make ci
 ```
 
-This runs `scripts/ci.sh`: `signoff run --only lock,design,bench,mutants,coverage` on both levels, the reference model's own tests, the tile's flow through detailed placement with its constraint, placement and supply checks (`make ci-place`), the floorplan and scan check with its test on spoiled databases, the placed stage balance, and `signoff run --early` on the placed tile and on the synthesized top.
+This runs `scripts/ci.sh`: `signoff run --only lock,design,bench,mutants,coverage` on both levels, the reference model's own tests, the ready-time proof (`make formal`), the tile's flow through detailed placement with its constraint, placement and supply checks (`make ci-place`), the floorplan and scan check with its test on spoiled databases, the placed stage balance, and `signoff run --early` on the placed tile and on the synthesized top.
 `.ci/run` installs what it needs and calls it.
 
 ## Building
@@ -98,8 +124,14 @@ This runs `scripts/ci.sh`: `signoff run --only lock,design,bench,mutants,coverag
 | `make tile-abstract` | tile LEF and Liberty at three corners, from the routed tile |
 | `make top-place` | top from RTL to `build/txpwm/3_dpl.odb` |
 | `make top-final` | top through clock tree, routing and the timing ECO to `build/txpwm/6_final.odb` and `6_final.gds` |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | every level rebuilt to GDS, then `signoff run` at each level and the own checks (`scripts/signoff.sh`) |
+| `make signoff` | layouts and views of both levels brought up to date, then `signoff run` at each level and the own checks (`scripts/signoff.sh`); `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
+| `make handoff` | runs `scripts/handoff.sh` on the current build; it rebuilds no stage |
+| `make stamps` | once, on a build made before stamps existed: records its targets as built from this checkout without running a stage |
+| `make formal` | the ready-time proof in `tb/formal/` |
 | `python3 model/gen_cases.py` | the bench's vector cases in `tests/cases/` |
 
-`make signoff` took 74 minutes on 8 threads from an empty `build/` (run P6) and writes its verdicts to `build/signoff/summary.txt`.
+A stage is redone when the content of its inputs changes: the RTL, its scripts, the level's configuration and the settings passed to the stage, the constraints, the kit files it reads and the stage it starts from.
+Each target has a stamp beside it (`TARGET.stamp`) that lists these hashes, and a copy of the stamp it was last built from (`TARGET.built`).
+File dates do not count, so a new checkout with a kept `build/` redoes nothing.
+`make -n` lists the stages that a change redoes and prints `Inputs of TARGET differ from its last run` for each.
+A build made before the stamps existed has none: run `make stamps` once to adopt it, and only if it was built from the checkout's current inputs.
