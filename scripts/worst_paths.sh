@@ -113,12 +113,17 @@ for level in $levels; do
     done
 done
 
-# Take the flat run's worst paths between registers in the functional mode; its port paths are judged at each level
+# Take the flat run's worst paths in the functional mode, between registers and at the ports, as its check
+# judges them apart
 [[ -d $flat ]] || fail "no flat timing folder $flat"
 excerpt flat_func_setup_slow "$flat/func_slow/setup_worst.rpt" max 1 \
     "Worst setup path between registers of the flat top with its tiles in func at the slow corner"
 excerpt flat_func_hold_fast "$flat/func_fast/hold_worst.rpt" min 1 \
     "Worst hold path between registers of the flat top with its tiles in func at the fast corner"
+excerpt flat_func_ports_setup_slow "$flat/func_slow/ports_setup.rpt" max 0 \
+    "Worst setup path at a port of the flat top with its tiles in func at the slow corner"
+excerpt flat_func_ports_hold_fast "$flat/func_fast/ports_hold.rpt" min 0 \
+    "Worst hold path at a port of the flat top with its tiles in func at the fast corner"
 
 # Replace the excerpts only once every one was taken
 mkdir -p "$output"
