@@ -150,6 +150,33 @@ Spoiled inputs
 
 Without its reference pins the tile's fast SDC moved the port hold paths by -513 ps.
 
+Hand-off of run P13
+-------------------
+
+``bash scripts/handoff.sh`` on the build of run P13, after its ``make signoff`` ended ``SIGN-OFF PASS``, yielded every view.
+It first stopped on the typical SPEFs, whose capacitance unit the flow writes as ``1.0 PF``, and now compares the unit as a number:
+
+::
+
+    FAIL spef-txpwm_tile-typ: build/txpwm_tile/6_final_typ.spef has *C_UNIT '1.0 PF', not 1 PF as sign-off's typ corner
+
+Run again:
+
+::
+
+    PASS txpwm_tile: verdict PASS, all 26 inputs as sign-off read them
+    PASS txpwm: verdict PASS, all 31 inputs as sign-off read them
+    PASS read-txpwm_func_slow: 2247 lines as written, the same as the committed SDC's and sign-off's
+    PASS txpwm func slow_1p08V_125C setup clk: worst g_lane[5].u_wave_sram.u_macro -> g_lane[5].u_wave_sram.data[12]$_SDFF_PP0_ 0.2279 ns at sign-off, 0.2279 ns in the hand-off (+0.0 ps)
+    PASS txpwm func fast_1p32V_m40C hold clk: worst g_lane[5].u_carrier_sram.address_q[0]$_DFF_P_ -> g_lane[5].u_carrier_sram.u_macro 0.0497 ns at sign-off, 0.0497 ns in the hand-off (+0.0 ps)
+    HANDOFF TIMING PASS
+    Hand-off of txpwm_tile: 362 files in build/handoff/txpwm_tile, listed in build/handoff/txpwm_tile/manifest.txt
+    Hand-off of txpwm: 440 files in build/handoff/txpwm, listed in build/handoff/txpwm/manifest.txt
+    HANDOFF PASS
+
+Every compared path of both levels, modes and corners agreed with sign-off to 0.1 ps.
+The checkout that ran it held the fix of the SPEF check as an uncommitted change, which its manifest records.
+
 Not checked
 -----------
 
