@@ -5,7 +5,7 @@ Tethys-TXPWM integration notes
 It is a rectangle of 2998.08 by 1198.26 um with four routed tiles and 16 SRAM macros inside, one supply pair, two asynchronous clocks and 21 scan chains.
 The ports and registers are described in the interface description (Tethys-TXPWM interface), and the function in the specification (Tethys-TXPWM specification).
 
-Every figure below comes from run P6, the ``make signoff`` run of a clean checkout that gave SIGNOFF PASS at both levels, unless a table says otherwise.
+Every figure below comes from run P13, the ``make signoff`` that signed off release 1.0 with SIGNOFF PASS at both levels, unless a table says otherwise.
 Positions are in um from the lower left corner of the block in its delivered orientation (R0), times in ns.
 
 Views
@@ -35,7 +35,7 @@ The tile's folder, ``build/handoff/txpwm_tile/``, holds the same views of ``txpw
    * - Timing views
      - ``txpwm_slow.lib``, ``txpwm_typ.lib``, ``txpwm_fast.lib``
      - Chip timing in functional mode, one view for each corner of your analysis. Each was written by ``write_timing_model`` from the routed top with its extracted wires, in a session that held its corner alone, so its clock-to-output is that corner's.
-     - Scan shift, since they were written in functional mode with ``scan_en`` and ``scan_mode`` at 0. Clock tree balancing, because the clock tree path of ``clk`` (0.930 to 3.334 ns at slow) counts the tile clock pins as sinks without the tile's insertion. Take the insertion from Clocks.
+     - Scan shift, since they were written in functional mode with ``scan_en`` and ``scan_mode`` at 0. Clock tree balancing, because the clock tree path of ``clk`` (2.141 to 2.929 ns at slow) is the spread from the earliest to the latest SRAM clock pin, not the reference of the port budgets. Take the insertion from Clocks.
    * - Netlist
      - ``txpwm.v``
      - LVS, gate-level simulation and flat timing together with ``txpwm_tile.v``. It is written from the routed database and includes the decap, fill and antenna diode cells.
@@ -68,7 +68,7 @@ Every signal pin is a Metal2 rectangle of 0.20 by 0.72 um at the die edge, with 
 The pin placer sets the north positions, so they can move between runs, and you should take them from the delivered abstract.
 ``apb_pwdata[31:16]`` and ``apb_paddr[1:0]`` connect to nothing inside the block, and ``apb_prdata[31:16]`` are driven to 0.
 
-.. list-table:: Signal pins (run P6, from the abstract)
+.. list-table:: Signal pins (run P13, from the abstract)
    :header-rows: 1
    :widths: 12 10 44 10 24
 
@@ -164,7 +164,7 @@ The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and the tiles' supplies are join
 The supply pins are the top's TopMetal1 straps, which run north-south over the whole height.
 They stand in pairs, 13 pairs to a tile pitch, with one pair over each channel between tiles.
 
-.. list-table:: TopMetal1 straps (``flow/txpwm/pdn.tcl``, run P6)
+.. list-table:: TopMetal1 straps (``flow/txpwm/pdn.tcl``, run P13)
    :header-rows: 1
 
    * - Item
@@ -191,7 +191,7 @@ It binds your straps and rings above the block, because the block has no TopMeta
 
 The static drop limit of the specification is 2% per rail for the block, shared out as 1% in the top and 1% in the tile, since their drops add.
 
-.. list-table:: Static IR drop (sign-off's ``ir`` check, run P6)
+.. list-table:: Static IR drop (sign-off's ``ir`` check, run P13)
    :header-rows: 1
 
    * - Rail
@@ -199,16 +199,19 @@ The static drop limit of the specification is 2% per rail for the block, shared 
      - Tile, limit 1%
      - Block
    * - ``VDD``
-     - 0.20% (2.45 mV)
+     - 0.21% (2.51 mV)
      - 0.06% (0.76 mV)
      - 0.27%
    * - ``VSS``
-     - 0.09% (1.03 mV)
+     - 0.09% (1.05 mV)
      - 0.05% (0.65 mV)
      - 0.14%
 
 The analysis holds 1.20 V on ``VDD`` and 0 V on ``VSS`` over the whole of each TopMetal1 pin shape (53 of ``VDD``, 52 of ``VSS``), at the typical corner.
-The load is the power of the bench's sustained workload at 7.408 ns, 105.6 mW in all (about 88 mA on each rail), with each tile counted at 16.87 mW, the figure of the tile's sign-off run.
+The load is the power of the bench's sustained workload at 7.408 ns, 105.2 mW in all (about 88 mA on each rail), with each tile counted at 16.82 mW, the figure of the tile's sign-off run.
+The four tiles take 67.3 mW of it, the top's own cells 37.5 mW and the 16 SRAMs 0.42 mW.
+The SRAM figure is an estimate and is low, because the analysis weighs each macro's read and write energy by its enables as if they were independent.
+With the Liberty's 20.3 pJ a read and the bench's reads in 8% of the cycles, the 16 SRAMs would take about 4 mW.
 The tile's drop is analyzed the same way from its Metal5 straps.
 Your package, your grid down to the TopVia2 landings and the straps between your landings are outside this budget, so budget them apart.
 The block was timed at 1.08 V in its slow corner with no drop applied, so the lowest supply at the straps, less the block's 2%, should stay at or above 1.08 V.
@@ -220,9 +223,9 @@ Clocks
 Each reaches its registers through a clock tree inside the block, and the tile registers through the tile's tree behind its ``clk`` pin.
 The table gives the insertion delay at each kind of sink as sign-off counts it, from the input of the ``sg13g2_buf_4`` that the constraints put on each clock port, and midway between the early and late arrival with 5% OCV.
 The ``clk`` pin presents 0.14 pF, because the tree's first buffer sits about 1 mm from the pin, and ``pclk`` presents 0.03 pF.
-The arrival at that first buffer, the driving cell's delay into the pin's load and wire, is part of each figure (0.190, 0.118 and 0.075 ns for ``clk`` and 0.039, 0.026 and 0.018 ns for ``pclk`` at slow, typical and fast).
+The arrival at that first buffer, the driving cell's delay into the pin's load and wire, is part of each figure (0.195, 0.121 and 0.077 ns for ``clk`` and 0.040, 0.026 and 0.018 ns for ``pclk`` at slow, typical and fast).
 
-.. list-table:: Insertion delay in ns, min / mean / max (run P6, ``scripts/insertion_delay.tcl``, sign-off's parasitics)
+.. list-table:: Insertion delay in ns, min / mean / max (run P13, ``scripts/insertion_delay.tcl``, sign-off's parasitics)
    :header-rows: 1
    :widths: 34 10 19 19 18
 
@@ -233,42 +236,42 @@ The arrival at that first buffer, the driving cell's delay into the pin's load a
      - Fast
    * - ``clk``, registers of the top
      - 2904
-     - 2.433 / 2.756 / 3.628
-     - 1.624 / 1.762 / 2.273
-     - 1.141 / 1.218 / 1.539
+     - 2.440 / 2.646 / 3.138
+     - 1.546 / 1.688 / 1.980
+     - 1.061 / 1.162 / 1.358
    * - ``clk``, block output registers among them
      - 608
-     - 2.433 / 2.615 / 2.814
-     - 1.624 / 1.724 / 1.822
-     - 1.150 / 1.213 / 1.266
+     - 2.676 / 2.791 / 2.850
+     - 1.712 / 1.810 / 1.870
+     - 1.170 / 1.252 / 1.311
    * - ``clk``, SRAM clock pins
      - 16
-     - 2.405 / 2.811 / 3.350
-     - 1.551 / 1.791 / 2.139
-     - 1.082 / 1.233 / 1.481
+     - 2.386 / 2.737 / 3.174
+     - 1.539 / 1.753 / 2.045
+     - 1.065 / 1.209 / 1.414
    * - ``clk``, tile registers, flat with the tile's netlist
      - 6744
-     - 2.209 / 2.440 / 2.633
-     - 1.419 / 1.562 / 1.676
-     - 0.975 / 1.068 / 1.133
+     - 2.548 / 2.748 / 2.850
+     - 1.629 / 1.757 / 1.841
+     - 1.119 / 1.202 / 1.262
    * - ``clk``, tile registers through the tile's timing view
      - 4 pins
-     - 2.143 / 2.356 / 2.588
-     - 1.389 / 1.526 / 1.667
-     - 0.964 / 1.054 / 1.141
+     - 2.509 / 2.660 / 2.811
+     - 1.612 / 1.710 / 1.823
+     - 1.113 / 1.175 / 1.255
    * - ``pclk``, registers
      - 54
-     - 0.331 / 0.336 / 0.341
-     - 0.208 / 0.214 / 0.219
-     - 0.139 / 0.144 / 0.149
+     - 0.336 / 0.343 / 0.349
+     - 0.212 / 0.219 / 0.226
+     - 0.142 / 0.149 / 0.156
 
 The latest register of the top is an SRAM data register, since the tree clocks those registers together with their SRAMs.
-The tile's timing view gives the tile's insertion as a range (0.930 to 1.207 ns at slow) for an ideal edge at its pin, and so reads the tile registers 0.05 to 0.08 ns early at slow, against the flat analysis.
+The tile's timing view gives the tile's insertion as a range (0.949 to 1.155 ns at slow) for an ideal edge at its pin, and so reads the tile registers 0.04 to 0.09 ns early at slow, against the flat analysis.
 
 Each port budget counts from a reference, the mean clock arrival at the registers of the top, with the SRAMs and tiles left out (``signoff help timing``).
 It equals the mean in the first row of the table for ``clk`` and in the last row for ``pclk``.
 
-.. list-table:: Reference of the port budgets in ns (run P6, both modes)
+.. list-table:: Reference of the port budgets in ns (run P13, both modes)
    :header-rows: 1
 
    * - Clock
@@ -276,23 +279,23 @@ It equals the mean in the first row of the table for ``clk`` and in the last row
      - Typical
      - Fast
    * - ``clk``
-     - 2.756
-     - 1.762
-     - 1.218
+     - 2.646
+     - 1.688
+     - 1.162
    * - ``pclk``
-     - 0.336
-     - 0.214
-     - 0.144
+     - 0.343
+     - 0.219
+     - 0.149
 
-The 608 block output registers are clocked within 0.400 ns of each other at slow, 0.211 ns at typical and 0.126 ns at fast (``scripts/output_skew.sh``, late arrivals with OCV on the flow's extraction), against the specification's 0.5 ns for beam alignment.
+The 608 block output registers are clocked within 0.183 ns of each other at slow, 0.167 ns at typical and 0.149 ns at fast (``scripts/output_skew.sh``, late arrivals with OCV on the flow's extraction), against the specification's 0.5 ns for beam alignment.
 
 Your clock tree must treat each clock pin as a sink with the reference above as its insertion.
 Balance each chip register that exchanges data with the block against it at each corner: the sequencer register that drives ``fire`` and the driver array's registers that take ``tx_code`` against the ``clk`` reference, and the APB master against the ``pclk`` reference.
-A tree built of the kit's clock buffers scales over the corners much like the block's, whose reference is 2.26 times longer at slow than at fast, but you must check the match at each corner.
+A tree built of the kit's clock buffers scales over the corners much like the block's, whose reference is 2.28 times longer at slow than at fast, but you must check the match at each corner.
 Where your tree cannot match the reference at some corner, budget the difference.
 A chip register clocked earlier than the reference by a margin loses that margin from the hold of the block's inputs, which were signed off with 0 ns of minimum input delay, and from the setup budget of the block's outputs.
 One clocked later loses it from the setup budget of the inputs and from the hold of the outputs.
-Give your tree the reference as the pin's insertion yourself, rather than the clock tree path of the timing views, whose middle is 2.13 ns at slow for an ideal edge at the pin.
+Give your tree the reference as the pin's insertion yourself, rather than the clock tree path of the timing views, whose middle is 2.54 ns at slow for an ideal edge at the pin.
 
 Interface timing
 ----------------
@@ -361,7 +364,7 @@ Scan
 Every flop of the block is on one of 21 chains, 9702 flops in all, and no chain inverts its data.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains (run P6, traced in the final netlists by ``scripts/scan_flush.sh``)
+.. list-table:: Scan chains (run P13, traced in the final netlists by ``scripts/scan_flush.sh``)
    :header-rows: 1
 
    * - Index ``i``
@@ -481,9 +484,9 @@ Both levels were signed off in the modes ``func`` and ``shift``, with extracted 
    * - Periods
      - ``clk`` 7.407 ns and ``pclk`` 20 ns in ``func``, both 40 ns in ``shift``
    * - Clock pin slew at typical
-     - at most 150 ps (85.7 ps measured)
+     - at most 150 ps (94.4 ps measured)
    * - Port registers around the reference
-     - within the larger of 0.5 ns and 3% of the period at each corner (0.322 ns measured for ``clk`` at slow)
+     - within the larger of 0.5 ns and 3% of the period at each corner (0.204 ns measured for ``clk`` at slow)
    * - Drive and load
      - ``sg13g2_buf_4`` on each input, 10 fF on each output
    * - Fanout
@@ -491,7 +494,7 @@ Both levels were signed off in the modes ``func`` and ``shift``, with extracted 
    * - Static IR drop
      - at most 1% a rail at each level, at the typical corner
 
-.. list-table:: Worst slack in ns (run P6)
+.. list-table:: Worst slack in ns (run P13)
    :header-rows: 1
 
    * - Level and mode
@@ -500,28 +503,28 @@ Both levels were signed off in the modes ``func`` and ``shift``, with extracted 
      - Hold, slow
      - Hold, fast
    * - ``txpwm``, ``func``
-     - +0.142
-     - +2.313
-     - +0.106
-     - +0.060
+     - +0.228
+     - +2.172
+     - +0.227
+     - +0.050
    * - ``txpwm``, ``shift``
-     - +26.916
-     - +28.609
-     - +0.106
-     - +0.060
+     - +26.626
+     - +28.468
+     - +0.228
+     - +0.050
    * - ``txpwm_tile``, ``func``
-     - +0.213
-     - +2.801
-     - +0.236
-     - +0.065
+     - +0.195
+     - +2.882
+     - +0.222
+     - +0.047
    * - ``txpwm_tile``, ``shift``
-     - +28.064
-     - +29.098
-     - +0.236
-     - +0.065
+     - +28.234
+     - +29.179
+     - +0.222
+     - +0.047
 
 The top was timed with the tile's timing views, so its slack leaves out the paths inside the tiles.
-Flat timing of the top with the tile's netlist met setup at slow and hold at fast, between registers (``scripts/flat_timing.sh``).
+Flat timing of the top with the tile's netlist met setup and hold at slow and fast in both modes, between registers, at the ports and across the tile boundaries (``scripts/flat_timing.sh``).
 
 Known weaknesses
 ----------------
@@ -529,9 +532,8 @@ Known weaknesses
 - Mutations that no test catches are listed in the testbench description (Top-level testbench, Mutants that no test reaches).
 - The faults found in the plan and in the first sign-off runs, with their fixes, are listed in the design review (Design review).
 - The gate-level scan and reset simulations run without delays and check no timing, and the reset check covers one power-up case.
-- Flat timing judges paths between registers. The port budgets are judged by the sign-off of each level, because ``sta`` without the database counts the tile flops into the mean clock arrival.
 - The placement stages are judged with ideal clocks, and the top's global-route estimates take Metal4's capacitance for Metal5, a correction measured on this design only (run P5).
 - No capture mode is timed, and the transitions of ``scan_en`` and ``scan_mode`` are untimed (Scan).
 - The abstract carries no antenna figures (Placement and routing).
-- The tile's timing view reads the tile registers' insertion 0.05 to 0.08 ns early at slow (Clocks).
+- The tile's timing view reads the tile registers' insertion 0.04 to 0.09 ns early at slow (Clocks).
 - The SRAM arrays have no self-test and can be tested only over APB, with one pattern for all lanes (SRAMs).
