@@ -11,8 +11,8 @@ Positions are in um from the lower left corner of the block in its delivered ori
 Views
 -----
 
-``make handoff`` builds the views of both levels from the repository and the installed tools and copies them to ``build/handoff/LEVEL/``.
-``make signoff`` builds the same views and then runs the sign-off of both levels.
+``make signoff`` builds both levels from the repository and the installed tools and runs their sign-off.
+``make handoff`` then takes the views of the signed-off build, exports the constraints, checks their timing against sign-off and copies everything to ``build/handoff/LEVEL/``, and it stops if sign-off did not pass.
 You integrate the top, ``txpwm``.
 The tile's folder, ``build/handoff/txpwm_tile/``, holds the same views of ``txpwm_tile``, which you need only to analyze the top flat or to run LVS from netlists, since the top's netlist instantiates the tile four times.
 
