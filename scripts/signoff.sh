@@ -63,10 +63,12 @@ run_check flat_timing env FLAT_TOP_NETLIST=$out/txpwm/layout/final.v FLAT_TILE_N
 run_check scan_flush bash scripts/scan_flush.sh
 run_check reset_xcheck bash scripts/reset_xcheck.sh
 
+# Write the verdict last into the summary too
 echo "== summary"
-cat "$summary"
 if [[ $failures -ne 0 ]]; then
-  echo "SIGN-OFF FAIL: $failures checks failed"
-  exit 1
+  echo "SIGN-OFF FAIL: $failures checks failed" >> "$summary"
+else
+  echo "SIGN-OFF PASS" >> "$summary"
 fi
-echo "SIGN-OFF PASS"
+cat "$summary"
+[[ $failures -eq 0 ]]
