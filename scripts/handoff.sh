@@ -107,6 +107,7 @@ done
 for check in "${own_checks[@]}"; do
     grep -q "^PASS $check " "$signoff/summary.txt" || fail "own-$check" "$signoff/summary.txt does not pass $check"
 done
+grep -qx 'SIGN-OFF PASS' "$signoff/summary.txt" || fail "summary" "$signoff/summary.txt does not end the run with SIGN-OFF PASS"
 if grep -q '^FAIL' "$signoff/summary.txt"; then
     fail "summary" "$signoff/summary.txt lists a failed check"
 fi
