@@ -146,8 +146,8 @@ Each has a comment with the step that P11 measured:
      - to the extracted routed wires the tile gained 0.17 ns and the top lost 0.04 ns; the top's ECO reroute lost 0.28 ns
    * - Global route, hold 0.05 ns
      - hold fell by 0.01 ns (tile) and 0.04 ns (top) to the extracted wires
-   * - ECO, setup 0.3 ns and hold 0.08 ns
-     - from the repaired figures to the final database, setup fell by 0.28 ns and hold by 0.055 ns; the hold margin was 0.05 ns in P11 and left 0.010 ns
+   * - ECO, setup 0.3 ns and hold 0.08 ns after this run
+     - from the repaired figures to the final database, setup fell by 0.28 ns and hold by 0.055 ns; the hold margin was 0.05 ns in P11 and left 0.010 ns. Once the ECO routed only the nets that it changed (P8), nothing of the kind was lost, and both margins went to 0.05 ns (P13)
    * - ECO, slew 20% and capacitance 20% on its second global route
      - the extracted wires read the worst slew 15% and the worst capacitance 20% higher (0.47 to 0.54 ns, 0.05 to 0.06 pF)
 
