@@ -3,6 +3,7 @@ Tethys-TXPWM release 1.0
 
 Release 1.0 delivers ``txpwm``, the 32-channel five-level PWM transmit encoder, as a hard block in IHP SG13G2 for 135 MHz: the top level with four instances of the hardened tile ``txpwm_tile`` and 16 SRAM macros.
 It was signed off in run P13, a ``make signoff`` from a clean checkout of commit 7996fa1, with the RTL frozen at commit 54dcaf0.
+The release commit, 88f7cd5, changed only documents and the sign-off and hand-off scripts, so it rebuilds the same layouts, and run P14 signed it off again with sign-off's release bars and handed it off.
 
 Contents
 --------

@@ -238,3 +238,15 @@ The record of each run is in the file that the last column names.
      - 12,507 / 5,959 / 2,467
      - 50.7% of rows
      - ``p13_release.rst``
+   * - P14
+     - 88f7cd5
+     - both
+     - sign-off with the release bars on P13's build (SIGNOFF PASS at both levels), own checks and hand-off pass
+     - +0.195 (tile), +0.228 (top)
+     - 0
+     - +0.047 (tile), +0.050 (top)
+     - 0
+     - 0
+     - as P13
+     - as P13
+     - ``p14_release_signoff.rst``

@@ -59,6 +59,8 @@ Weaknesses that remain are listed where they belong:
 ## Release 1.0
 
 Release 1.0 is the design signed off in run P13 at commit 7996fa1, with the RTL frozen at 54dcaf0.
+Run P14 signed off the release commit 88f7cd5 again with sign-off's release bars, on P13's build, which none of the later changes touched, and its figures equal P13's.
+Under the release bars sign-off's DRC leaves out the kit's extra rules for a design of over 10,000 cells, so the full deck of 862 rules on these GDS files comes from P13.
 The release notes (`doc/release_notes.rst`) list what it holds, its figures and its known limits, and `doc/integration.rst` is the chip team's guide to the hand-off views.
 
 To rebuild and hand off:
