@@ -10,7 +10,7 @@ The picture shows the routed top level of run P13: the waveform and carrier SRAM
 
 ## Targets and results
 
-Figures come from run P13: `make signoff` from a clean checkout of commit 7996fa1 (RTL frozen at 54dcaf0), which brought both levels' layouts up to date, ran `signoff run` at both levels (SIGNOFF PASS at each, the outline goals included) and the own checks on the same build, and ended `SIGN-OFF PASS`.
+Figures come from run P13: `make signoff` from a clean checkout of commit 7996fa1 (RTL frozen at 54dcaf0) with the build of run P12 kept, which redid both levels' stages from routing on, ran `signoff run` at both levels (SIGNOFF PASS at each, the outline goals included) and the own checks on the same build, and ended `SIGN-OFF PASS`.
 Timing is sign-off's, with extracted parasitics, 5% OCV and the kit's slow (1.08 V, 125 C) and fast corners.
 Run records are in `runs/`.
 
