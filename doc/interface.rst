@@ -98,6 +98,8 @@ Registers
 
 Every access is a 32-bit word. Unused bits read 0 and are ignored on write.
 Every register resets to 0 on ``rst_n``.
+The table applies to releases 1.0 and 1.1, except MASK0 and MASK1, which release 1.1 adds.
+In release 1.0 their addresses are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +134,16 @@ Every register resets to 0 on ``rst_n``.
      - 2:0
      - RW
      - lane whose SRAMs answer table reads
+   * - 0x014
+     - MASK0
+     - 15:0
+     - RW
+     - release 1.1: bit ``c`` masks channel ``c``, ``c`` = 0 to 15
+   * - 0x018
+     - MASK1
+     - 15:0
+     - RW
+     - release 1.1: bit ``c`` masks channel ``16 + c``, ``c`` = 0 to 15
    * - 0x100 + 4c
      - DELAY[c]
      - 12:0
@@ -156,10 +168,15 @@ Every register resets to 0 on ``rst_n``.
 An address outside this map ends with PSLVERR and has no effect.
 A read of CTRL returns enable in bit 0 and 0 in bit 1.
 
+A masked channel sends the zero code in every cycle of a firing, its lead-in and tail included, so that its driver stays idle.
+APOD[c] = 0 does not do this, since the channel then still sends valid codes at level 2.
+Every unmasked channel sends exactly the codes of release 1.0, and the firing's timing, STATUS and abort do not depend on the masks, even with all 32 channels masked.
+A masked channel's state is left as it was, and its next unmasked firing starts with a first interval, which clears it.
+
 Normal operation
 ----------------
 
-You load both tables, DELAY, APOD, STEP and MINPW while the block is idle, set CTRL.enable, and raise ``fire``.
+You load both tables, DELAY, APOD, STEP and MINPW (and in release 1.1 MASK0 and MASK1) while the block is idle, set CTRL.enable, and raise ``fire``.
 STATUS.busy reads 1 from the cycle after the strobe is accepted until the last channel's tail has left ``tx_code``.
 Each channel then sends one code every four core cycles, and the zero code before and after its firing.
 The timing of each code is given in the specification (Sequencer and timing of the output).
@@ -190,8 +207,16 @@ Where requests meet
      - only its rising edge counts
    * - ``fire`` rises in the core cycle in which a table, DELAY, APOD, STEP or MINPW write is performed
      - the write completes first with OKAY, and the firing uses the new value
+   * - release 1.1: ``fire`` rises in the core cycle in which a MASK0 or MASK1 write is performed
+     - the write completes first with OKAY, and the firing uses the new mask
    * - table, DELAY, APOD, STEP or MINPW write while busy
      - refused with PSLVERR, no effect
+   * - release 1.1: MASK0 or MASK1 write while busy
+     - refused with PSLVERR, no effect; the firing goes on with the mask that it started with
+   * - release 1.1: MASK0 or MASK1 read while busy
+     - served
+   * - release 1.0: any access to 0x014 or 0x018
+     - refused with PSLVERR, no effect, PRDATA 0
    * - table read while busy
      - refused with PSLVERR, PRDATA 0
    * - register read while busy
@@ -213,7 +238,9 @@ Where requests meet
    * - ``preset_n`` low
      - PREADY is 0, no transfer is accepted; a firing runs on
    * - ``rst_n`` low
-     - ``tx_code`` is 0 at once; busy and every register read 0 from the fourth ``clk`` edge of the reset on; the tables keep their contents
+     - ``tx_code`` is 0 at once; busy and every register read 0 from the fourth ``clk`` edge of the reset on (in release 1.1 MASK0 and MASK1 too); the tables keep their contents
+   * - release 1.1: ``preset_n`` low while MASK0 or MASK1 is set
+     - the masks keep their values, since they are core registers
    * - access in the first cycle after a reset ends
      - accepted as soon as both sides see each other out of reset and the handshake idle; the transfer waits (PREADY low) until then, or ends with PSLVERR while the core is still seen in reset
 

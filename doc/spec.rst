@@ -8,6 +8,8 @@ The block is built in IHP SG13G2 as the top level ``txpwm`` with four instances 
 
 The ports and registers, and the outcome wherever requests meet, are given in the interface description (Tethys-TXPWM interface).
 This document gives the function bit-exactly, the pipeline, the clocks and resets, and the floorplan.
+It describes release 1.0, and release 1.1, which adds the transmit channel mask as an ECO on release 1.0's routed top level.
+Where the releases differ, the text says which release a rule applies to.
 The reference model ``model/txpwm_model.py`` implements the function section of this document.
 
 Names and sizes
@@ -190,6 +192,19 @@ For every interval issued at ``T >= T_a``:
 
 The tail argument above holds for an abort too, because the target settles at level 2 by the end of the first interval issued after ``T_a``.
 
+Transmit channel mask (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+MASK0 and MASK1 hold one bit per channel, ``m_c``, set for the channels that must stay idle through a firing, such as elements outside the transmit aperture or found faulty.
+A channel with ``m_c = 1`` at the strobe's acceptance sends the zero code in every cycle of the firing, so its driver stays idle.
+APOD ``a_c = 0`` is not the same, because the channel then plays its intervals with valid codes at level 2.
+
+The sequencer counts a masked channel as playing its intervals, so ``T``, the interval window, the abort rules, STATUS.busy and the end of the firing are those of the same firing with ``m_c = 0``.
+Only the channel's valid and first tags are held low, so the tile neither shows nor updates anything for it, and its state stays as the last unmasked firing left it.
+Its next unmasked firing starts with a first interval, which clears that state.
+Every unmasked channel's codes are exactly those of release 1.0.
+The masks are configuration registers: a write while busy is refused, so they cannot change during a firing.
+
 Sequencer and timing of the output
 ----------------------------------
 
@@ -203,7 +218,7 @@ with ``FIRE_TO_CODE`` given in the pipeline table below.
 So every channel's edges lie exactly ``d`` core cycles (``16d`` units) after those of a channel with delay 0, as long as the level selector's limit of two steps per output interval does not bind.
 A minimum pulse width of 32 units or more ensures that, since no 64-unit window can then hold three steps.
 With a smaller minimum pulse width and a target that moves by three or more levels within one interval, the deferred step depends on where the output interval boundaries fall, and so on ``q``.
-Outside its firing intervals a channel sends the zero code.
+Outside its firing intervals a channel sends the zero code, and in release 1.1 a masked channel sends it throughout.
 
 The sequencer ends the firing when every channel has played its last interval or will never start.
 STATUS.busy is 1 from the cycle after the fire strobe is accepted until the last code has left the output bank, and ``tx_code`` is all zero when busy falls.
@@ -248,6 +263,7 @@ Latency counts ``clk`` edges from the top's read-address register to the block o
      - at most 16
 
 The sequencer takes two edges from the count register ``T`` to the read-address register: one for the channel's offsets and one for the addresses.
+In release 1.1 the address stage ANDs each lane's active flag with the inverted mask bit of the slot that it serves, before the valid and first tags are registered, so the mask adds no edge.
 So the interval issued at count ``T`` reaches ``tx_code`` 12 edges after ``T`` is registered, and ``FIRE_TO_CODE`` is 29.
 Any change of stage count changes ``FIRE_TO_CODE`` by the same number of edges, and the package ``txpwm_pkg`` and this section give it together.
 
