@@ -344,6 +344,46 @@ $(TOP)/abstract/txpwm.lef: $(TOP)/abstract/txpwm_slow.lib
 
 TOP_VIEWS := $(TOP)/abstract/txpwm.lef $(foreach corner,$(CORNERS),$(TOP)/abstract/txpwm_$(corner).lib)
 
+# Release 1.1: the transmit channel mask, made as an ECO on release 1.0's routed top
+MASK := build/txpwm_mask
+
+# Copy the checkout without its build and apply the patch to the copy, which then holds release 1.1's RTL, bench,
+# model and cases. Sign-off reads the copy through a design description whose paths start at the checkout's top.
+MASK_COPIED := design.json Makefile $(shell git ls-files rtl tb model tests constraints flow 2>/dev/null)
+$(call stamp,$(MASK)/src.done,,eco/mask/mask.patch eco/mask/design_json.py $(MASK_COPIED))
+$(MASK)/src.done:
+	rm -rf $(MASK)/src
+	mkdir -p $(MASK)/src
+	git ls-files -z | grep -z -v '^eco/' | xargs -0 cp --parents -t $(MASK)/src
+	patch -d $(MASK)/src -p1 --forward --no-backup-if-mismatch -i $(CURDIR)/eco/mask/mask.patch
+	python3 eco/mask/design_json.py $(MASK)/src > $(MASK)/design.json
+	touch $@
+	$(keep_stamp)
+
+# Synthesize the patched RTL with the release's own synthesis, in the copy
+$(call stamp,$(MASK)/1_synth.v,$(MASK)/src.done,,DESIGN_CONFIG=$(TOP_CONFIG))
+$(MASK)/1_synth.v:
+	+$(MAKE) --no-print-directory -C $(MASK)/src NUM_CORES=$(NUM_CORES) top-synth
+	cp $(MASK)/src/build/txpwm/1_synth.v $@
+	$(keep_stamp)
+
+# Compute the functional patch: the changed registers' fan-in cones, copied from the patched netlist and cut
+# where they meet logic that the released netlist already has
+MASK_PATCH_ARGS := --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --macro-lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --macro-lef $(TILE)/abstract/txpwm_tile.lef --inserted 'scan_out*'
+$(call stamp,$(MASK)/patch.json,$(MASK)/1_synth.v,flow/txpwm_mask/cone_patch.py $(TOP)/6_final.v \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(TILE)/abstract/txpwm_tile.lef)
+$(MASK)/patch.json:
+	@mkdir -p $(MASK)/logs
+	python3 flow/txpwm_mask/cone_patch.py --start $(TOP)/6_final.v --target $(MASK)/1_synth.v $(MASK_PATCH_ARGS) \
+	  --patch $@ --report $(MASK)/patch_report.txt 2>&1 | tee $(MASK)/logs/patch.log
+	$(keep_stamp)
+
+.PHONY: mask-src mask-synth mask-patch
+mask-src: $(MASK)/src.done
+mask-synth: $(MASK)/1_synth.v
+mask-patch: $(MASK)/patch.json
+
 # Whole sign-off: layouts and views of both levels, the signoff command at each level, then the own checks
 .PHONY: signoff
 signoff: $(TILE)/6_final.gds $(TILE_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
