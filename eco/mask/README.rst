@@ -39,3 +39,44 @@ Release 1.0's files in the checkout stay as they are, so that ``make`` still reb
 
 In the register file, MASK0 and MASK1 are decoded in the commit cycle from the held access address, so the change adds exactly the 32 mask flops.
 The sequencer ANDs each lane's ``active`` with the inverted mask bit of the lane's slot at the address stage, so only the valid and first tags of a masked slot are held low, while ``pending``, and so busy and the drain count, are unchanged.
+
+The ECO stage
+-------------
+
+The ECO is made on release 1.0's routed top, ``build/txpwm/6_final.odb``, by the stages under ``flow/txpwm_mask``:
+
+1. ``make mask-synth`` synthesizes the patched copy with the release's own synthesis.
+2. ``make mask-patch`` runs ``flow/txpwm_mask/cone_patch.py``, which compares the released final netlist with the patched one, register by register, and copies the fan-in cones of the changed registers into the released netlist, cut wherever z3 proves a net equal to one that the released netlist already has. It proves the result equal to the patched netlist before it writes ``build/txpwm_mask/patch.json``.
+3. The ECO stages apply the patch to the routed database, place and clock the new cells, stitch the new scan flops, repair the new paths, route the changed nets and write the final database, GDS and parasitics.
+
+The tiles' GDS, LEF and Liberty are reused as they are.
+
+ECO targets
+-----------
+
+The sign-off configuration ``signoff/txpwm_mask.toml`` bounds the figures of its frozen check.
+The bounds were set before the first ECO run, from the functional patch of the released netlist (``build/txpwm_mask/patch_report.txt``) and from the top's timing ECO of run P8 (Runs, P8), which added 36 repair cells (3 slew and capacitance buffers and 33 hold buffers) and moved 8 neighbouring nets that it had not changed.
+Fill cells are not counted by the frozen check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells_added
+     - 426
+     - The patch's 327 cells (295 gates and 32 tie cells) and 32 registers, 4 clock leaf buffers for 32 flops at 8 sinks each, 36 repair and hold cells as in run P8, 23 fanout buffers for the patch's nets with more than 8 loads (three new nets and one existing net gain 32 loads each, and further nets 10 to 12), and 4 antenna diodes, the count of the one antenna round of the top's full routes (run P6)
+   * - cells_removed
+     - 81
+     - The 81 cells that the patch leaves without a load: 67 gates, 4 inverters, 7 buffers and 3 antenna diodes of the released read, refusal and tag logic. The repair holds every released cell, so it removes none.
+   * - cells_resized
+     - 0
+     - Every released cell is held (``dont_touch``) while the new paths are repaired.
+   * - cells_moved
+     - 0
+     - Every released cell is locked while the new cells are legalized.
+   * - nets_rerouted
+     - 324
+     - The 201 released nets whose pins the patch changes and the 78 nets that it removes, 32 scan nets at most (one for each new flop, where it is stitched in), the scan enable net, 4 clock branch nets that take the new leaf buffers, and 8 neighbouring nets as in run P8

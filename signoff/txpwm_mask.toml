@@ -1,0 +1,123 @@
+include = "signoff/txpwm.limits.toml"
+# Release 1.1: release 1.0's top with the transmit channel mask, an ECO on its routed database. The RTL, bench,
+# model and cases are the patched copy's, and the tiles are release 1.0's.
+design = "build/txpwm_mask/design.json"
+patience = 4
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# The routed tile, with views written from its final database one corner a session. Its own whole run
+# stands in build/signoff/txpwm_tile.
+[[macro]]
+name = "txpwm_tile"
+lef = "build/txpwm_tile/abstract/txpwm_tile.lef"
+gds = "build/txpwm_tile/6_final.gds"
+lib = { slow = "build/txpwm_tile/abstract/txpwm_tile_slow.lib", typical = "build/txpwm_tile/abstract/txpwm_tile_typ.lib", fast = "build/txpwm_tile/abstract/txpwm_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txpwm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txpwm_shift.sdc"]
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "preset_n"]
+modes = ["shift"]
+reason = "In scan mode both reset ports bypass their synchronizers and reach the flops directly, and the tester holds them inactive through the shift."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n"]
+modes = ["func"]
+reason = "Asynchronous resets: rst_n is released through u_core_reset and u_core_sync_reset, preset_n through u_apb_reset, each two flops; u_core_sync_reset then fans out through four register copies."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_q"]
+to = ["u_bridge.u_request_sync.meta"]
+reason = "APB request level into the core domain, four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack_q", "u_bridge.core_ready_q"]
+to = ["u_bridge.u_ack_sync.meta", "u_bridge.u_ready_sync.meta"]
+reason = "Core acknowledge and core ready levels into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.address_q", "u_bridge.wdata_q", "u_bridge.write_q"]
+reason = "Held APB request, loaded only while the acknowledge is seen idle and taken into the core when the synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.rdata_hold_q", "u_bridge.error_hold_q"]
+reason = "Held core response, stable from the acknowledge until the next request and taken into PRDATA and PSLVERR when the synchronized acknowledge is seen"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped after the floorplan and stitched by location after global placement; scan_en reaches only their scan enables."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "Accesses are whole words, and no register is wider than 16 bits."
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "No register is wider than 16 bits, so the upper read-data bits are 0."
+
+[frozen]
+start = "build/txpwm/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The new mask flops, the cells that the ECO adds (eco_mask_*: the patch's logic and tie cells, the new clock
+# leaf buffers and the repair's buffers), and the 81 cells that the functional patch removes, which
+# build/txpwm_mask/patch_report.txt lists
+except = [
+  "u_regfile.mask_low_q*", "u_regfile.mask_high_q*", "eco_mask_*",
+  "_14488_", "_14511_", "_14520_", "_14522_", "_14526_", "_14527_", "_14530_", "_14531_",
+  "_14533_", "_14534_", "_14537_", "_14538_", "_14540_", "_14541_", "_14544_", "_14545_",
+  "_14547_", "_14548_", "_14551_", "_14587_", "_14588_", "_14591_", "_14593_", "_14595_",
+  "_14596_", "_14597_", "_14600_", "_14608_", "_14611_", "_14612_", "_14616_", "_14617_",
+  "_14618_", "_14621_", "_14622_", "_14623_", "_14626_", "_14627_", "_14638_", "_14639_",
+  "_14640_", "_14641_", "_14642_", "_14643_", "_14644_", "_19028_", "_19029_", "_19030_",
+  "_19084_", "_19085_", "_19086_", "_19087_", "_19147_", "_19148_", "_19202_", "_19203_",
+  "_19204_", "_19205_", "_19253_", "_19254_", "_19277_", "_19307_", "_19308_", "_19368_",
+  "_19369_", "_19370_", "_19417_", "_19418_", "_19419_", "_19420_", "_20517_", "wire4083",
+  "wire5051", "wire5256", "wire5257", "wire5823", "wire5824", "wire5882", "ANTENNA_18", "ANTENNA_25",
+  "ANTENNA_68",
+]
+reason = "Release 1.1 adds 32 mask flops with their logic, clock leaf buffers and repair cells, and removes the released gates whose loads the patch moved to new logic."
+
+# ECO targets, set before the first ECO run: the functional patch's counts plus allowances from the top's
+# timing ECO of run P8. eco/mask/README.rst derives each bound.
+[[goal]]
+figure = "cells_added"
+max = 426
+
+[[goal]]
+figure = "cells_removed"
+max = 81
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 324
+
+[files]
+synth = "build/txpwm_mask/1_synth.v"
+odb = "build/txpwm_mask/6_final.odb"
+gds = "build/txpwm_mask/6_final.gds"
