@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Hand-off views of both levels
+# Hand-off views of every level
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -9,17 +9,40 @@ signoff=${HANDOFF_SIGNOFF:-$build/signoff}
 out=${HANDOFF_OUT:-$build/handoff}
 work=${HANDOFF_WORK:-$build/handoff_work}
 threads=${HANDOFF_THREADS:-${NUM_CORES:-3}}
-levels=(txpwm_tile txpwm)
+read -r -a levels <<< "${HANDOFF_LEVELS:-txpwm_tile txpwm txpwm_mask}"
 modes=(func shift)
 corners=(slow typ fast)
 declare -A corner_name=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 declare -A corner_scale=([slow]=1.12 [typ]=1 [fast]=0.88)
-own_checks=(stage_balance_txpwm_tile stage_balance_txpwm latency routed_fanout output_skew outline flat_timing
-    scan_flush reset_xcheck)
+release_checks="stage_balance_txpwm_tile stage_balance_txpwm latency routed_fanout output_skew outline flat_timing
+    scan_flush reset_xcheck"
 declare -A own_checks_of=(
     [txpwm_tile]="stage_balance_txpwm_tile routed_fanout outline scan_flush"
-    [txpwm]="${own_checks[*]}")
+    [txpwm]=$release_checks
+    [txpwm_mask]="stage_balance_mask latency_mask output_skew_mask flat_timing_mask scan_flush_mask reset_xcheck_mask")
+declare -A flat_timing_of=([txpwm]=flat_timing [txpwm_mask]=flat_timing_mask)
 failures=()
+
+# Name each level's design. The ECO'd top keeps the block name txpwm, so its views are named as the release
+# top's and only its folders differ.
+declare -A design_of
+for pair in ${HANDOFF_DESIGNS:-txpwm_mask=txpwm}; do
+    design_of[${pair%%=*}]=${pair#*=}
+done
+for level in "${levels[@]}"; do
+    [[ -n ${design_of[$level]:-} ]] || design_of[$level]=$level
+    [[ -n ${own_checks_of[$level]:-} ]] || { echo "HANDOFF FAIL: no own checks known for level $level"; exit 1; }
+done
+if [[ " ${levels[*]} " != *" txpwm_tile "* && ${#levels[@]} -gt 0 ]]; then
+    echo "HANDOFF FAIL: the tops are timed with the tile's hand-off views, so txpwm_tile must be handed off too"
+    exit 1
+fi
+own_checks=()
+for level in "${levels[@]}"; do
+    for check in ${own_checks_of[$level]}; do
+        [[ " ${own_checks[*]} " == *" $check "* ]] || own_checks+=("$check")
+    done
+done
 
 give_up() {
     echo "HANDOFF FAIL: $*"
@@ -31,7 +54,7 @@ fail() {
     failures+=("$1")
 }
 
-echo "Hand-off of $build (sign-off in $signoff) to $out"
+echo "Hand-off of ${levels[*]} in $build (sign-off in $signoff) to $out"
 
 # Check the tools
 for tool in openroad sta sha256sum python3; do
@@ -47,13 +70,14 @@ need() {
     done
 }
 for level in "${levels[@]}"; do
+    design=${design_of[$level]}
     need "$build/$level/6_final.gds" "$build/$level/6_final.v" "$build/$level/6_final.odb" \
-        "$build/$level/abstract/$level.lef" "$signoff/$level/report.json" "$signoff/signoff_$level.log"
+        "$build/$level/abstract/$design.lef" "$signoff/$level/report.json" "$signoff/signoff_$level.log"
     for corner in "${corners[@]}"; do
-        need "$build/$level/abstract/${level}_$corner.lib" "$build/$level/6_final_$corner.spef"
+        need "$build/$level/abstract/${design}_$corner.lib" "$build/$level/6_final_$corner.spef"
     done
     for mode in "${modes[@]}"; do
-        need "constraints/${level}_$mode.sdc"
+        need "constraints/${design}_$mode.sdc"
         for corner in "${corners[@]}"; do
             need "$signoff/$level/timing/$mode/${corner_name[$corner]}/effective.sdc"
         done
@@ -65,21 +89,30 @@ need "$signoff/summary.txt"
 for check in "${own_checks[@]}"; do
     need "$signoff/$check.log"
 done
-[[ -d $signoff/flat_timing ]] || missing+=("$signoff/flat_timing/")
+for level in "${levels[@]}"; do
+    folder=${flat_timing_of[$level]:-}
+    [[ -z $folder || -d $signoff/$folder ]] || missing+=("$signoff/$folder/")
+done
 if [[ ${#missing[@]} -ne 0 ]]; then
-    echo "Missing or empty inputs; run 'make signoff' first, which builds both levels and signs them off:"
+    echo "Missing or empty inputs; run 'make signoff' first, which builds every level and signs it off:"
     printf '  %s\n' "${missing[@]}"
     give_up "${#missing[@]} inputs missing"
 fi
 
-# Check that sign-off passed both levels on these very files
+# Check that sign-off passed every level on these very files
 echo "Checking the sign-off run of each level"
 for level in "${levels[@]}"; do
-    python3 - "$signoff/$level/report.json" "$build" <<'EOF' || fail "signoff-$level" "see the line above"
+    python3 - "$signoff/$level/report.json" "$build" "$level" <<'EOF' || fail "signoff-$level" "see the line above"
 import hashlib, json, pathlib, sys
-report_file, build = sys.argv[1], pathlib.Path(sys.argv[2])
+report_file, build, level = sys.argv[1], pathlib.Path(sys.argv[2]), sys.argv[3]
 report = json.load(open(report_file))
 problems = []
+if report.get("name") != level:
+    problems.append(f"run of {report.get('name')}, not of {level}")
+# A run that passed on another level's layout must not stand in, so each run must have read its own
+for name in (f"build/{level}/6_final.gds", f"build/{level}/6_final.odb"):
+    if name not in report["inputs"]:
+        problems.append(f"sign-off did not read {name}")
 if report.get("verdict") != "PASS":
     problems.append(f"verdict {report.get('verdict')}")
 if report.get("not_run"):
@@ -97,9 +130,9 @@ for name, digest in report["inputs"].items():
         problems.append(f"{path} is not the file that sign-off read")
     compared += 1
 if problems:
-    print(f"FAIL {report['name']}: " + "; ".join(problems))
+    print(f"FAIL {level}: " + "; ".join(problems))
     sys.exit(1)
-print(f"PASS {report['name']}: verdict PASS, all {compared} inputs as sign-off read them")
+print(f"PASS {level}: verdict PASS, all {compared} inputs as sign-off read them")
 EOF
     grep -q "^SIGNOFF PASS $level:" "$signoff/signoff_$level.log" || fail "signoff-log-$level" "$signoff/signoff_$level.log has no SIGNOFF PASS line"
     grep -q "^PASS signoff_$level " "$signoff/summary.txt" || fail "summary-$level" "$signoff/summary.txt does not pass signoff_$level"
@@ -119,8 +152,8 @@ for level in "${levels[@]}"; do
         spef=$build/$level/6_final_$corner.spef
         design=$(head -20 "$spef" | awk '$1 == "*DESIGN" { gsub(/"/, "", $2); print $2 }')
         scale=$(head -20 "$spef" | awk '$1 == "*C_UNIT" && $3 == "PF" { print $2 }')
-        if [[ $design != "$level" ]]; then
-            fail "spef-$level-$corner" "$spef is of design '$design'"
+        if [[ $design != "${design_of[$level]}" ]]; then
+            fail "spef-$level-$corner" "$spef is of design '$design', not ${design_of[$level]}"
         elif [[ -z $scale ]] || ! awk -v a="$scale" -v b="${corner_scale[$corner]}" 'BEGIN { exit !(a + 0 == b + 0) }'; then
             fail "spef-$level-$corner" "$spef has *C_UNIT '$scale PF', not ${corner_scale[$corner]} PF as sign-off's $corner corner"
         else
@@ -149,13 +182,14 @@ take() {
 }
 echo "Copying the views"
 for level in "${levels[@]}"; do
-    take "$level" "$level.gds" "$build/$level/6_final.gds" "make build/$level/6_final.gds"
-    take "$level" "$level.v" "$build/$level/6_final.v" "make build/$level/6_final.odb"
-    take "$level" "$level.lef" "$build/$level/abstract/$level.lef" "make build/$level/abstract/${level}_slow.lib"
+    design=${design_of[$level]}
+    take "$level" "$design.gds" "$build/$level/6_final.gds" "make build/$level/6_final.gds"
+    take "$level" "$design.v" "$build/$level/6_final.v" "make build/$level/6_final.odb"
+    take "$level" "$design.lef" "$build/$level/abstract/$design.lef" "make build/$level/abstract/${design}_slow.lib"
     for corner in "${corners[@]}"; do
-        take "$level" "${level}_$corner.lib" "$build/$level/abstract/${level}_$corner.lib" \
-            "make build/$level/abstract/${level}_$corner.lib"
-        take "$level" "${level}_$corner.spef" "$build/$level/6_final_$corner.spef" "make build/$level/6_final.odb"
+        take "$level" "${design}_$corner.lib" "$build/$level/abstract/${design}_$corner.lib" \
+            "make build/$level/abstract/${design}_$corner.lib"
+        take "$level" "${design}_$corner.spef" "$build/$level/6_final_$corner.spef" "make build/$level/6_final.odb"
     done
 done
 
@@ -169,16 +203,18 @@ for level in "${levels[@]}"; do
     done
 done
 run_sessions() {
-    local step=$1 entry level mode corner name sdc running=0
+    local step=$1 entry level mode corner name design view sdc running=0
     for entry in "${exports[@]}"; do
         read -r level mode corner <<< "$entry"
         name=${level}_${mode}_$corner
-        sdc=constraints/${level}_$mode.sdc
-        [[ $step == verify ]] && sdc=$out/$level/$name.sdc
-        EXPORT_LEVEL=$level EXPORT_CORNER=$corner EXPORT_STEP=$step EXPORT_SDC=$sdc \
-            EXPORT_DB=$build/$level/6_final.odb EXPORT_SPEF=$out/$level/${level}_$corner.spef \
+        design=${design_of[$level]}
+        view=${design}_${mode}_$corner.sdc
+        sdc=constraints/${design}_$mode.sdc
+        [[ $step == verify ]] && sdc=$out/$level/$view
+        EXPORT_LEVEL=$design EXPORT_CORNER=$corner EXPORT_STEP=$step EXPORT_SDC=$sdc \
+            EXPORT_DB=$build/$level/6_final.odb EXPORT_SPEF=$out/$level/${design}_$corner.spef \
             EXPORT_TILE_LIB=$out/txpwm_tile/txpwm_tile_$corner.lib \
-            EXPORT_OUT=$out/$level/$name.sdc EXPORT_WRITTEN=$work/$name.$step.sdc \
+            EXPORT_OUT=$out/$level/$view EXPORT_WRITTEN=$work/$name.$step.sdc \
             openroad -no_init -no_splash -exit -threads 1 scripts/handoff_sdc.tcl > "$work/$name.$step.log" 2>&1 &
         running=$((running + 1))
         if [[ $running -ge $threads ]]; then
@@ -193,10 +229,12 @@ run_sessions export
 for entry in "${exports[@]}"; do
     read -r level mode corner <<< "$entry"
     name=${level}_${mode}_$corner
-    if grep -q "^HANDOFF SDC export" "$work/$name.export.log" && [[ -s $out/$level/$name.sdc ]]; then
+    design=${design_of[$level]}
+    view=${design}_${mode}_$corner.sdc
+    if grep -q "^HANDOFF SDC export" "$work/$name.export.log" && [[ -s $out/$level/$view ]]; then
         grep -A2 "^HANDOFF SDC export" "$work/$name.export.log"
-        source_of[$level/$name.sdc]=constraints/${level}_$mode.sdc
-        command_of[$level/$name.sdc]="bash scripts/handoff.sh: openroad scripts/handoff_sdc.tcl on $build/$level/6_final.odb with ${level}_$corner.spef"
+        source_of[$level/$view]=constraints/${design}_$mode.sdc
+        command_of[$level/$view]="bash scripts/handoff.sh: openroad scripts/handoff_sdc.tcl on $build/$level/6_final.odb with ${design}_$corner.spef"
     else
         fail "export-$name" "$(grep -h 'HANDOFF SDC FAIL\|Error' "$work/$name.export.log" | head -3)"
     fi
@@ -209,14 +247,16 @@ run_sessions verify
 for entry in "${exports[@]}"; do
     read -r level mode corner <<< "$entry"
     name=${level}_${mode}_$corner
+    design=${design_of[$level]}
+    view=$out/$level/${design}_${mode}_$corner.sdc
     effective=$signoff/$level/timing/$mode/${corner_name[$corner]}/effective.sdc
     if ! grep -q "^HANDOFF SDC verify" "$work/$name.verify.log"; then
         fail "read-$name" "$(grep -h 'HANDOFF SDC FAIL\|Error' "$work/$name.verify.log" | head -3)"
     elif ! cmp -s "$work/$name.export.sdc" "$work/$name.verify.sdc"; then
-        fail "read-$name" "$out/$level/$name.sdc sets other constraints than constraints/${level}_$mode.sdc:" \
+        fail "read-$name" "$view sets other constraints than constraints/${design}_$mode.sdc:" \
             "diff $work/$name.export.sdc $work/$name.verify.sdc"
     elif ! cmp -s "$effective" "$work/$name.verify.sdc"; then
-        fail "read-$name" "$out/$level/$name.sdc sets other constraints than sign-off timed: diff $effective $work/$name.verify.sdc"
+        fail "read-$name" "$view sets other constraints than sign-off timed: diff $effective $work/$name.verify.sdc"
     else
         echo "PASS read-$name: $(grep -c . "$work/$name.verify.sdc") lines as written, the same as the committed SDC's and sign-off's"
     fi
@@ -239,18 +279,19 @@ for level in "${levels[@]}"; do
     for check in ${own_checks_of[$level]}; do
         take "$level" "reports/$check.log" "$signoff/$check.log" "bash scripts/signoff.sh (own check $check)"
     done
-    if [[ $level == txpwm ]]; then
+    folder=${flat_timing_of[$level]:-}
+    if [[ -n $folder ]]; then
         while IFS= read -r -d '' report; do
             relative=${report#"$signoff/"}
-            take "$level" "reports/$relative" "$report" "bash scripts/signoff.sh (own check flat_timing)"
-        done < <(find "$signoff/flat_timing" -type f \( -name '*.rpt' -o -name '*.txt' -o -name '*.log' \) -print0 | sort -z)
+            take "$level" "reports/$relative" "$report" "bash scripts/signoff.sh (own check $folder)"
+        done < <(find "$signoff/$folder" -type f \( -name '*.rpt' -o -name '*.txt' -o -name '*.log' \) -print0 | sort -z)
     fi
 done
 
 # Time the hand-off views in plain sta, as an integrator would, and keep that check's reports
 echo "Timing the hand-off views against sign-off"
 HANDOFF_OUT=$out HANDOFF_SIGNOFF=$signoff HANDOFF_TIMING_WORK=$work/handoff_timing HANDOFF_THREADS=$threads \
-    bash scripts/handoff_timing.sh 2>&1 | tee "$work/handoff_timing.log"
+    HANDOFF_TIMING_LEVELS="${levels[*]}" HANDOFF_DESIGNS="${HANDOFF_DESIGNS:-txpwm_mask=txpwm}" bash scripts/handoff_timing.sh 2>&1 | tee "$work/handoff_timing.log"
 grep -q '^HANDOFF TIMING PASS' "$work/handoff_timing.log" || give_up "the hand-off views do not time as sign-off did"
 for level in "${levels[@]}"; do
     take "$level" reports/handoff_timing.log "$work/handoff_timing.log" "bash scripts/handoff_timing.sh"

@@ -15,6 +15,15 @@ declare -A corner_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
 declare -A check_of=([slow]=setup [fast]=hold)
 failures=0
 
+# Name each level's design, which names its views; the ECO'd top keeps the block name txpwm
+declare -A design_of
+for pair in ${HANDOFF_DESIGNS:-txpwm_mask=txpwm}; do
+    design_of[${pair%%=*}]=${pair#*=}
+done
+for level in $levels; do
+    [[ -n ${design_of[$level]:-} ]] || design_of[$level]=$level
+done
+
 give_up() {
     echo "HANDOFF TIMING FAIL: $*"
     exit 1
@@ -29,7 +38,7 @@ missing=()
 for level in $levels; do
     for mode in "${modes[@]}"; do
         for corner in slow fast; do
-            sdc=$views/$level/${level}_${mode}_$corner.sdc
+            sdc=$views/$level/${design_of[$level]}_${mode}_$corner.sdc
             signed=$signoff/$level/timing/$mode/${corner_name[$corner]}/${check_of[$corner]}.rpt
             for file in "$sdc" "$signed"; do
                 [[ -s $file ]] || missing+=("$file")
@@ -55,7 +64,7 @@ for level in $levels; do
             reports=$work/$level/$mode/$corner
             mkdir -p "$reports"
             echo "Timing ${check_of[$corner]} of $level in $mode at ${corner_name[$corner]} (log in $reports/session.log)"
-            TIMING_LEVEL=$level TIMING_MODE=$mode TIMING_CORNER=$corner TIMING_VIEWS=$views/$level \
+            TIMING_LEVEL=${design_of[$level]} TIMING_MODE=$mode TIMING_CORNER=$corner TIMING_VIEWS=$views/$level \
                 TIMING_TILE_VIEWS=$views/txpwm_tile TIMING_REPORTS=$reports \
                 sta -no_splash -exit scripts/handoff_timing.tcl > "$reports/session.log" 2>&1 &
             running=$((running + 1))
@@ -77,7 +86,7 @@ for level in $levels; do
             label="$level $mode ${corner_name[$corner]} ${check_of[$corner]}"
             reports=$work/$level/$mode/$corner
             log=$reports/session.log
-            if ! grep -q "^HANDOFF TIMING $level $mode" "$log"; then
+            if ! grep -q "^HANDOFF TIMING ${design_of[$level]} $mode" "$log"; then
                 echo "FAIL $label: the session ended early"
                 grep -E 'Error|FAIL' "$log" | head -5
                 failures=$((failures + 1))
