@@ -13,7 +13,8 @@ rm -rf "$work"
 mkdir -p "$work"
 failures=0
 
-for file in "$build/txpwm/6_final.gds" "$signoff/txpwm/report.json" "$views/txpwm_tile/manifest.txt"; do
+for file in "$build/txpwm/6_final.gds" "$signoff/txpwm/report.json" "$views/txpwm_tile/manifest.txt" \
+    "$build/txpwm_mask/6_final.gds" "$signoff/txpwm_mask/report.json" "$views/txpwm_mask/manifest.txt"; do
     if [[ ! -s $file ]]; then
         echo "FAIL: no input $file; run scripts/handoff.sh first"
         exit 1
@@ -57,7 +58,7 @@ expect_fail empty_build HANDOFF "^  $work/empty/txpwm_tile/6_final_slow.spef$"
 # Link a copy of the build with one file swapped for another, and hand it off
 spoiled_build() {
     local name=$1 file=$2 replacement=$3 level
-    for level in txpwm_tile txpwm; do
+    for level in txpwm_tile txpwm txpwm_mask; do
         link_copy "$build/$level" "$work/$name/$level"
     done
     ln -sf "$(realpath "$build/$replacement")" "$work/$name/$file"
@@ -72,6 +73,27 @@ expect_fail typ_as_slow HANDOFF "^FAIL spef-txpwm_tile-slow: .* has \*C_UNIT '1 
 # Hand off a top layout that sign-off never saw
 spoiled_build other_gds txpwm/6_final.gds txpwm_tile/6_final.gds
 expect_fail other_gds HANDOFF "^FAIL txpwm: .*other_gds/txpwm/6_final.gds is not the file that sign-off read"
+
+# Give the tile's slow parasitics as the ECO'd top's
+spoiled_build mask_tile_spef txpwm_mask/6_final_slow.spef txpwm_tile/6_final_slow.spef
+expect_fail mask_tile_spef HANDOFF "^FAIL spef-txpwm_mask-slow: .* is of design 'txpwm_tile', not txpwm"
+
+# Hand off the ECO'd top with the release top's sign-off run in place of its own
+link_copy "$signoff" "$work/release_run/signoff"
+rm -r "$work/release_run/signoff/txpwm_mask"
+link_copy "$signoff/txpwm" "$work/release_run/signoff/txpwm_mask"
+run_case release_run scripts/handoff.sh HANDOFF_BUILD="$build" HANDOFF_SIGNOFF="$work/release_run/signoff" \
+    HANDOFF_OUT="$work/release_run/handoff" HANDOFF_WORK="$work/release_run/handoff_work"
+expect_fail release_run HANDOFF "^FAIL txpwm_mask: run of txpwm, not of txpwm_mask; sign-off did not read build/txpwm_mask/6_final.gds"
+
+# Let an own check of the ECO'd top fail in the sign-off summary
+link_copy "$signoff" "$work/mask_check/signoff"
+rm "$work/mask_check/signoff/summary.txt"
+sed 's/^PASS scan_flush_mask /FAIL scan_flush_mask /; s/^SIGN-OFF PASS$/SIGN-OFF FAIL: 1 checks failed/' "$signoff/summary.txt" \
+    > "$work/mask_check/signoff/summary.txt"
+run_case mask_check scripts/handoff.sh HANDOFF_BUILD="$build" HANDOFF_SIGNOFF="$work/mask_check/signoff" \
+    HANDOFF_OUT="$work/mask_check/handoff" HANDOFF_WORK="$work/mask_check/handoff_work"
+expect_fail mask_check HANDOFF "^FAIL own-scan_flush_mask: "
 
 # Let sign-off have timed the tile's slow corner with the typical corner's reference register
 link_copy "$signoff" "$work/other_reference/signoff"
@@ -90,6 +112,24 @@ else
     echo "MISSED good_tile: the good tile views failed (see $work/good_tile.log)"
     failures=$((failures + 1))
 fi
+
+# Time the good views of the ECO'd top; they must pass
+run_case good_mask scripts/handoff_timing.sh HANDOFF_OUT="$views" HANDOFF_SIGNOFF="$signoff" \
+    HANDOFF_TIMING_WORK="$work/good_mask/handoff_timing" HANDOFF_TIMING_LEVELS=txpwm_mask
+if [[ $(cat "$work/good_mask.rc") -eq 0 ]] && grep -q "^HANDOFF TIMING PASS" "$work/good_mask.log"; then
+    echo "ok     good_mask: $(grep -c '^PASS' "$work/good_mask.log") items passed"
+else
+    echo "MISSED good_mask: the good views of the ECO'd top failed (see $work/good_mask.log)"
+    failures=$((failures + 1))
+fi
+
+# Hand the ECO'd top's timing over with the release top's sign-off reports as reference
+link_copy "$signoff" "$work/mask_reference/signoff"
+rm -r "$work/mask_reference/signoff/txpwm_mask/timing"
+link_copy "$signoff/txpwm_tile/timing" "$work/mask_reference/signoff/txpwm_mask/timing"
+run_case mask_reference scripts/handoff_timing.sh HANDOFF_OUT="$views" HANDOFF_SIGNOFF="$work/mask_reference/signoff" \
+    HANDOFF_TIMING_WORK="$work/mask_reference/handoff_timing" HANDOFF_TIMING_LEVELS=txpwm_mask
+expect_fail mask_reference "HANDOFF TIMING" "^FAIL txpwm_mask func slow_1p08V_125C setup"
 
 # Hand the committed SDC over in place of the export
 link_copy "$views/txpwm_tile" "$work/committed_sdc/txpwm_tile"
