@@ -68,7 +68,7 @@ spoiled_build() {
 
 # Give the tile's typical parasitics as its slow ones
 spoiled_build typ_as_slow txpwm_tile/6_final_slow.spef txpwm_tile/6_final_typ.spef
-expect_fail typ_as_slow HANDOFF "^FAIL spef-txpwm_tile-slow: .* has \*C_UNIT '1 PF', not 1.12 PF"
+expect_fail typ_as_slow HANDOFF "^FAIL spef-txpwm_tile-slow: .* has \*C_UNIT '1(\.0)? PF', not 1.12 PF"
 
 # Hand off a top layout that sign-off never saw
 spoiled_build other_gds txpwm/6_final.gds txpwm_tile/6_final.gds
