@@ -97,6 +97,22 @@ elif kind == "no_bypass":
         for name, (cell, pins, _) in cells.items():
             if cell.startswith("sg13g2_mux2_") and q in (pins["A0"].strip(), pins["A1"].strip()):
                 chosen = (name, "S", "1'b0" if pins["A0"].strip() == q else "1'b1")
+elif kind == "extra_flop":
+    # Put a new scan flop in front of a flop a third of the way down the sorted list, on that flop's clock,
+    # reset and scan enable, as an ECO adds its flops to a chain
+    names = [name for name in sorted(flops) if flops[name][1]["SCD"].strip() in by_q]
+    if names:
+        name = names[len(names) // 3]
+        pins = flops[name][1]
+        start = cells[name][2].start()
+        added = (f"wire extra_scan_q;\n sg13g2_sdfrbpq_1 extra_scan_flop (.Q(extra_scan_q),\n"
+                 f"    .CLK({pins['CLK']}),\n    .RESET_B({pins['RESET_B']}),\n    .SCD({pins['SCD']}),\n"
+                 f"    .D({pins['D']}),\n    .SCE({pins['SCE']}));\n")
+        rewrite(name, "SCD", "extra_scan_q")
+        text = text[:start] + added + text[start:]
+        print(f"Added extra_scan_flop in front of {name}")
+        open(target, "w").write(text)
+        sys.exit(0)
 if chosen is None:
     print(f"Nothing found to spoil for {kind}")
     sys.exit(1)
@@ -130,6 +146,28 @@ run_check good "$work/tile.v"
 grep -E "^(PASS|FAIL) |^SCAN FLUSH" "$work/good.log"
 if [[ $(cat "$work/good.rc") -ne 0 || $(tail -1 "$work/good.log") != "SCAN FLUSH PASS" ]]; then
     echo "MISSED good: the unspoiled tile did not pass (see $work/good.log)"
+    failures=$((failures + 1))
+fi
+
+# Add a flop to one chain; the check must pass and give exactly that chain one flop more
+echo "Lengthening one chain by a flop"
+chain_lengths() {
+    sed -nE 's/^PASS txpwm_tile chain ([0-9]+): ([0-9]+) flops, .*/\1 \2/p' "$work/$1.log"
+}
+if spoil extra_flop "$work/tile.v" "$work/extra_flop.v"; then
+    run_check extra_flop "$work/extra_flop.v"
+    grep -E "^(PASS|FAIL) txpwm_tile chain |^SCAN FLUSH" "$work/extra_flop.log"
+    changed=$(join <(chain_lengths good) <(chain_lengths extra_flop) | awk '$3 != $2 { print "chain " $1 ": " $2 " to " $3 " flops" }')
+    lengthened=$(join <(chain_lengths good) <(chain_lengths extra_flop) | awk '$3 == $2 + 1' | wc -l)
+    if [[ $(cat "$work/extra_flop.rc") -eq 0 && $(tail -1 "$work/extra_flop.log") == "SCAN FLUSH PASS" \
+        && $(chain_lengths extra_flop | wc -l) -eq $(chain_lengths good | wc -l) && $lengthened -eq 1 \
+        && $(wc -l <<< "$changed") -eq 1 ]]; then
+        echo "ok     extra_flop: passed with $changed"
+    else
+        echo "MISSED extra_flop: exit $(cat "$work/extra_flop.rc"), lengths changed: ${changed:-none} (see $work/extra_flop.log)"
+        failures=$((failures + 1))
+    fi
+else
     failures=$((failures + 1))
 fi
 
