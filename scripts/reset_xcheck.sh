@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 tile_netlist=${1:-build/txpwm_tile/6_final.v}
 top_netlist=${2:-build/txpwm/6_final.v}
 work=${RESET_XCHECK_WORK:-build/reset_xcheck/run}
+bench=${RESET_XCHECK_BENCH:-tb/reset/reset_xcheck_tb.sv}
 cell_models=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram_models=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 start=$SECONDS
@@ -21,7 +22,7 @@ give_up() {
 for tool in iverilog vvp python3; do
     command -v "$tool" > /dev/null || give_up "tool: $tool not found"
 done
-for file in "$tile_netlist" "$top_netlist" "$cell_models/sg13g2_stdcell.v" "$cell_models/sg13g2_udp.v" \
+for file in "$tile_netlist" "$top_netlist" "$bench" "$cell_models/sg13g2_stdcell.v" "$cell_models/sg13g2_udp.v" \
     "$sram_models/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
     [[ -s $file ]] || give_up "input: $file missing or empty"
 done
@@ -53,7 +54,7 @@ cat "$work/netlists.log"
 
 # Compile with the kit's functional SRAM model, whose contents start unknown
 echo "Compiling"
-iverilog -g2012 -DFUNCTIONAL -o "$work/xcheck.vvp" -s reset_xcheck_tb tb/reset/reset_xcheck_tb.sv \
+iverilog -g2012 -DFUNCTIONAL -o "$work/xcheck.vvp" -s reset_xcheck_tb "$bench" \
     "$work/sg13g2_stdcell.v" "$cell_models/sg13g2_udp.v" "$sram_models/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
     "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$work/txpwm_tile.v" "$work/txpwm.v" \
     > "$work/compile.log" 2>&1

@@ -83,7 +83,8 @@ run_check flat_timing_mask env FLAT_TOP_NETLIST=$out/txpwm_mask/layout/final.v F
   FLAT_OUTPUT=$out/flat_timing_mask bash scripts/flat_timing.sh
 run_check scan_flush_mask env SCAN_FLUSH_WORK=build/scan_flush/mask bash scripts/scan_flush.sh build/txpwm_tile/6_final.v \
   $mask/6_final.v
-run_check reset_xcheck_mask env RESET_XCHECK_WORK=build/reset_xcheck/mask bash scripts/reset_xcheck.sh \
+run_check reset_xcheck_mask env RESET_XCHECK_WORK=build/reset_xcheck/mask RESET_XCHECK_BENCH=$mask/src/tb/reset/reset_xcheck_tb.sv \
+  bash scripts/reset_xcheck.sh \
   build/txpwm_tile/6_final.v $mask/6_final.v
 
 # Write the verdict last into the summary too

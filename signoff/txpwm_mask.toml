@@ -117,6 +117,47 @@ max = 0
 figure = "nets_rerouted"
 max = 324
 
+# Faults in the mask logic, each planted in the patched copy, which the bench must catch (eco/mask/faults)
+[[fault]]
+patch = "eco/mask/faults/first_masked_by_wrong_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mask/faults/mask1_by_mask0_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mask/faults/mask_bit_off_by_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mask/faults/mask_polarity.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mask/faults/mask_read_wrong_half.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mask/faults/mask_refusal_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mask/faults/mask_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mask/faults/mask_write_while_busy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mask/faults/masked_slot_done.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mask/faults/valid_masked_by_wrong_slot.patch"
+fails = "bench"
+
 [files]
 synth = "build/txpwm_mask/1_synth.v"
 odb = "build/txpwm_mask/6_final.odb"
