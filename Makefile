@@ -349,7 +349,7 @@ MASK := build/txpwm_mask
 
 # Copy the checkout without its build and apply the patch to the copy, which then holds release 1.1's RTL, bench,
 # model and cases. Sign-off reads the copy through a design description whose paths start at the checkout's top.
-MASK_COPIED := design.json Makefile $(shell git ls-files rtl tb model tests constraints flow 2>/dev/null)
+MASK_COPIED := design.json $(shell git ls-files rtl tb model tests constraints flow/common flow/txpwm 2>/dev/null)
 $(call stamp,$(MASK)/src.done,,eco/mask/mask.patch eco/mask/design_json.py $(MASK_COPIED))
 $(MASK)/src.done:
 	rm -rf $(MASK)/src
@@ -384,9 +384,76 @@ mask-src: $(MASK)/src.done
 mask-synth: $(MASK)/1_synth.v
 mask-patch: $(MASK)/patch.json
 
+# The ECO stages run the release's own stage scripts, unchanged, in a stage folder whose build/txpwm is the
+# ECO's folder, with LEVEL=txpwm as for the release top
+MASK_STAGE := build/txpwm_mask_stage
+# $(1) script
+define mask_stage
+	@mkdir -p $(MASK)/logs
+	@echo "Running $(1) of the mask ECO"
+	bash flow/txpwm_mask/stage_folder.sh
+	start=$$(date +%s); \
+	cd $(MASK_STAGE) && env $($@_SETTINGS) $(OPENROAD) $(1) 2>&1 | tee build/txpwm/logs/$(basename $(notdir $@)).log && \
+	echo "FIGURE $(basename $(notdir $@)) run time: $$(( $$(date +%s) - start )) s" | tee -a build/txpwm/logs/$(basename $(notdir $@)).log
+	$(keep_stamp)
+endef
+MASK_CLOCKED := flow/txpwm_mask/stage_folder.sh $(TOP_CLOCKED)
+
+$(call stamp,$(MASK)/5_eco_grt.odb,$(MASK)/patch.json,flow/txpwm_mask/eco.tcl flow/txpwm_mask/eco_procs.tcl \
+  flow/common/scan.tcl flow/common/congestion.tcl $(TOP)/6_final.odb $(foreach corner,$(CORNERS),$(TOP)/6_final_$(corner).spef) \
+  $(MASK_CLOCKED),$(TOP_SETTINGS) ECO_START=../txpwm/6_final.odb ECO_PATCH=build/txpwm/patch.json)
+$(MASK)/5_eco_grt.odb:
+	$(call mask_stage,flow/txpwm_mask/eco.tcl)
+
+$(call stamp,$(MASK)/5_eco.odb,$(MASK)/5_eco_grt.odb,flow/common/detail_route.tcl $(MASK_CLOCKED), \
+  $(TOP_SETTINGS) ROUTE_SOURCE=5_eco_grt ROUTE_TARGET=5_eco)
+$(MASK)/5_eco.odb:
+	$(call mask_stage,flow/common/detail_route.tcl)
+
+$(call stamp,$(MASK)/6_final.odb,$(MASK)/5_eco.odb,flow/common/final.tcl $(MASK_CLOCKED),$(TOP_SETTINGS) ROUTED_STAGE=5_eco)
+$(MASK)/6_final.odb:
+	$(call mask_stage,flow/common/final.tcl)
+
+# Print what the ECO changed against the release's top, and the slack before and after
+$(call stamp,$(MASK)/reports/eco_changes.txt,$(MASK)/6_final.odb,flow/txpwm_mask/report.tcl $(TOP)/6_final.odb \
+  $(MASK_CLOCKED),$(TOP_SETTINGS) ECO_START=../txpwm/6_final.odb)
+$(MASK)/reports/eco_changes.txt:
+	$(call mask_stage,flow/txpwm_mask/report.tcl)
+
+$(call stamp,$(MASK)/klayout.lyt,,$(KLAYOUT_TECH) $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(TILE)/abstract/txpwm_tile.lef)
+$(MASK)/klayout.lyt:
+	$(call klayout_tech,$(MASK),$(SRAM_DIR)/lef/$(SRAM_NAME).lef $(abspath $(TILE)/abstract/txpwm_tile.lef))
+
+$(call stamp,$(MASK)/6_final.gds,$(MASK)/6_final.odb $(MASK)/klayout.lyt,$(TOP_GDS_FILES) $(STREAM_OUT), \
+  GDS_ALLOW_EMPTY="RM_IHPSG13_1P_BITKIT_.*")
+$(MASK)/6_final.gds:
+	$(call stream_out,txpwm_mask,$(KIT_GDS) $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(abspath $(TILE)/6_final.gds))
+
+# Views of the ECO'd top, one corner a session as for the release top; the block is still txpwm
+$(call stamp,$(MASK)/abstract/model.sdc,,constraints/txpwm_func.sdc)
+$(MASK)/abstract/model.sdc:
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' constraints/txpwm_func.sdc > $@
+	$(keep_stamp)
+
+$(foreach corner,$(CORNERS),$(call stamp,$(MASK)/abstract/txpwm_$(corner).lib,$(MASK)/6_final.odb $(MASK)/abstract/model.sdc, \
+  flow/common/abstract.tcl $(MASK_CLOCKED),$(TOP_SETTINGS) CORNER=$(corner) SDC_FILE=build/txpwm/abstract/model.sdc \
+  VIEW_SOURCE=6_final))
+$(MASK)/abstract/txpwm_%.lib:
+	$(call mask_stage,flow/common/abstract.tcl)
+
+$(MASK)/abstract/txpwm.lef: $(MASK)/abstract/txpwm_slow.lib
+
+MASK_VIEWS := $(MASK)/abstract/txpwm.lef $(foreach corner,$(CORNERS),$(MASK)/abstract/txpwm_$(corner).lib)
+
+.PHONY: mask-eco mask-final
+mask-eco: $(MASK)/5_eco_grt.odb
+mask-final: $(MASK)/6_final.odb $(MASK)/6_final.gds $(MASK)/reports/eco_changes.txt $(MASK_VIEWS)
+
 # Whole sign-off: layouts and views of both levels, the signoff command at each level, then the own checks
 .PHONY: signoff
-signoff: $(TILE)/6_final.gds $(TILE_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
+signoff: $(TILE)/6_final.gds $(TILE_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS) $(MASK)/6_final.gds $(MASK_VIEWS) \
+  $(MASK)/reports/eco_changes.txt
 	bash scripts/signoff.sh
 
 # Hand-off views of both levels from the current build; the script rebuilds no stage

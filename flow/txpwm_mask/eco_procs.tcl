@@ -1,0 +1,632 @@
+# Channel mask ECO procedures
+
+# Return a name as OpenDB holds it: hierarchical names keep their brackets escaped
+proc db_name {name} {
+    if {[string first "\\\[" $name] >= 0} {
+        return $name
+    }
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_net {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [db_name $name]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    error "no net $name"
+}
+
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [db_name $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    error "no instance $name"
+}
+
+# Name each instance's master and place, and each net's pins with their instances
+proc instance_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+proc net_pins {block places} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [[$iterm getInst] getName]
+            lappend names [list $inst [[$iterm getMTerm] getName] [dict get $places $inst]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Write setup and hold worst slack and TNS of each corner, one line each
+proc write_corner_slack {file} {
+    set handle [open $file w]
+    foreach corner $::timing_corners {
+        foreach {check side} {setup -max hold -min} {
+            puts $handle [format "%s %s %.3f %.3f" $corner $check [sta::worst_slack $side -scene $corner] \
+                [sta::total_negative_slack $side -scene $corner]]
+        }
+    }
+    close $handle
+}
+
+# Stop on a signal pin of a new cell left open; register clocks and scan pins come later
+proc check_new_pins {insts} {
+    set open {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $pin in {CLK SCD SCE}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/$pin
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "new cells with open pins: [lrange $open 0 9]"
+    }
+}
+
+# Move each new cell to the centroid of the other pins on its nets, first counting only the cells placed so
+# far, for a few rounds. Nets of more than 16 pins, such as scan_en, pull every cell to one place and are left out.
+proc place_at_centroids {insts} {
+    set new {}
+    foreach inst $insts {
+        dict set new $inst 1
+    }
+    set placed {}
+    for {set round 0} {$round < 8} {incr round} {
+        foreach inst $insts {
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 16} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    if {[dict exists $new $neighbour] && ![dict exists $placed $neighbour]} continue
+                    lassign [center $neighbour] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+                foreach bterm [$net getBTerms] {
+                    set box [$bterm getBBox]
+                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            }
+            if {![llength $xs]} continue
+            set master [$inst getMaster]
+            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2.0)}]
+            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0)}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            dict set placed $inst 1
+        }
+    }
+    set targets {}
+    foreach inst $insts {
+        if {![dict exists $placed $inst]} {
+            error "[$inst getName] connects to no placed cell"
+        }
+        dict set targets $inst [$inst getLocation]
+    }
+    return $targets
+}
+
+# Print how far legalization moved the new cells from their centroids
+proc report_displacement {targets} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set total 0.0
+    set worst {0 ""}
+    dict for {inst target} $targets {
+        lassign $target x0 y0
+        lassign [$inst getLocation] x1 y1
+        set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+        set total [expr {$total + $length}]
+        if {$length > [lindex $worst 0]} {
+            set worst [list $length [$inst getName]]
+        }
+    }
+    puts [format "FIGURE eco legalization: %d new cells moved %.1f um on average from their centroids, at most %.1f um (%s)" \
+        [dict size $targets] [expr {$total / [dict size $targets]}] {*}$worst]
+}
+
+# Legalize the new and resized cells around the start's cells, which are locked in place
+proc legalize_new {places_before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+                && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Return a net's global route guides
+proc net_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    return $guides
+}
+# Put back a net's guides, and its wire from the copy kept as its global wire
+proc restore_route {net guides} {
+    set copy [$net getGlobalWire]
+    if {$copy ne "NULL"} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        [odb::dbWire_create $net] append $copy
+        odb::dbWire_destroy $copy
+        $net setWireOrdered 0
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach entry $guides {
+        lassign $entry layer via_layer x0 y0 x1 y1 congested terminal
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsConnectedToTerm $terminal
+    }
+}
+
+# Return the output pin of a single-output cell
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Return the scan inputs (SCD pins) and scan_out ports that a net reaches directly or through buffers,
+# such as the hold buffers on a shift path
+proc scan_successors {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $inst]} {
+                lappend found $iterm
+            } elseif {[master_kind [$inst getMaster]] eq "buffer"} {
+                set output [output_pin $inst]
+                if {$output ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found $bterm
+            }
+        }
+    }
+    return $found
+}
+
+# Return the top's own chains whose flops are all in clock_flops, each as {scan_in scan_out flops}
+proc trace_chains {clock_flops} {
+    set chains {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match scan_in* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        set flops {}
+        set end ""
+        while {1} {
+            set next [scan_successors $net]
+            if {[llength $next] != 1} break
+            set next [lindex $next 0]
+            if {[string match *dbBTerm* $next]} {
+                set end [$next getName]
+                break
+            }
+            set inst [$next getInst]
+            lappend flops $inst
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {$end eq ""} continue
+        set domain 1
+        foreach inst $flops {
+            if {![dict exists $clock_flops [$inst getName]]} {
+                set domain 0
+                break
+            }
+        }
+        if {$domain && [llength $flops]} {
+            lappend chains [list [$bterm getName] $end $flops]
+            puts "Chain [$bterm getName] -> [llength $flops] flops -> $end on clk"
+        }
+    }
+    if {![llength $chains]} {
+        error "no top chain on clk"
+    }
+    return $chains
+}
+
+proc distance {first second} {
+    lassign [center $first] x0 y0
+    lassign [center $second] x1 y1
+    return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+# Put each new flop into the chain that holds the flop nearest to it, just after that flop. New flops that
+# follow the same flop are ordered nearest first. The next flop's scan input, or the scan_out port, then takes
+# the last new flop's Q, and any hold buffers stay in front of the first new flop.
+proc stitch_new_flops {chains flops} {
+    set followers {}
+    foreach flop $flops {
+        set best ""
+        foreach chain $chains {
+            foreach inst [lindex $chain 2] {
+                set length [distance $flop $inst]
+                if {$best eq "" || $length < [lindex $best 0]} {
+                    set best [list $length $inst]
+                }
+            }
+        }
+        dict lappend followers [lindex $best 1] $flop
+    }
+    set added {}
+    dict for {previous group} $followers {
+        set ordered {}
+        set last $previous
+        while {[llength $group]} {
+            set nearest [lindex $group 0]
+            foreach flop $group {
+                if {[distance $last $flop] < [distance $last $nearest]} {
+                    set nearest $flop
+                }
+            }
+            lappend ordered $nearest
+            set group [lsearch -all -inline -not -exact $group $nearest]
+            set last $nearest
+        }
+        set successor [scan_successors [[$previous findITerm Q] getNet]]
+        if {[llength $successor] != 1} {
+            error "[$previous getName] has [llength $successor] scan successors"
+        }
+        set successor [lindex $successor 0]
+        set net [$successor getNet]
+        foreach flop $ordered {
+            [$flop findITerm SCD] connect $net
+            set net [output_net $flop Q]
+        }
+        $successor disconnect
+        $successor connect $net
+        foreach chain $chains {
+            if {[lsearch -exact [lindex $chain 2] $previous] >= 0} {
+                dict incr added [lindex $chain 0] [llength $ordered]
+            }
+        }
+        puts "Stitched [llength $ordered] flops after [$previous getName]"
+    }
+    foreach chain $chains {
+        lassign $chain scan_in scan_out members
+        if {![dict exists $added $scan_in]} continue
+        set old [llength $members]
+        puts "FIGURE eco scan chain $scan_in -> $scan_out: $old flops before, [expr {$old + [dict get $added $scan_in]}] after"
+    }
+}
+
+# Return the master of the buffers that drive the register file's flops
+proc leaf_buffer_master {} {
+    set counts {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+        if {![string match u_regfile.* [get_full_name $pin]]} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        dict incr counts [[[$driver getInst] getMaster] getName]
+    }
+    set master [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    puts "Register file leaf buffers: $counts; new leaves take $master"
+    return [[ord::get_db] findMaster $master]
+}
+
+# Return the spread of clock arrival over pins: late at the slow corner, early at the fast one
+proc pin_arrivals {pins} {
+    set late {}
+    set early {}
+    foreach pin $pins {
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    return [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+}
+
+# Return the nets of the clk tree down to its leaves, through buffers only, with their depth
+proc clock_tree_nets {} {
+    set depths {}
+    set queue [list [list [port_net clk] 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net depth
+        if {[dict exists $depths [$net getName]]} continue
+        dict set depths [$net getName] $depth
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[master_kind [$inst getMaster]] ne "buffer"} continue
+            set output [output_pin $inst]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend queue [list [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $depths
+}
+
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+proc estimate_net {net} {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    sta::delays_invalid
+}
+
+# Read the start's extracted wires at each corner
+proc read_start_parasitics {start} {
+    foreach corner $::timing_corners {
+        read_spef -corner $corner [file rootname $start]_$corner.spef
+    }
+}
+
+# Return the mean clock arrival over pins, late at the slow corner and early at the fast one
+proc mean_arrivals {pins} {
+    set late 0.0
+    set early 0.0
+    foreach pin $pins {
+        set late [expr {$late + [get_property $pin arrival_max_rise]}]
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    }
+    return [list [expr {$late / [llength $pins]}] [expr {$early / [llength $pins]}]]
+}
+
+proc load_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+# Clock the new flops through leaf buffers of at most 8 sinks. Each leaf is tried on the nearest branches
+# whose driver has spare fanout, and kept on the one whose flops' mean arrival lies nearest to the register
+# file's at both corners. Returns the guides of the branches tried and keeps a copy of each one's wire as its
+# global wire, since the incremental global route counts them as changed and takes their wires off.
+# A trial estimates the branch and the leaf net from placement. A placement estimate reads a clock branch up to
+# 0.2 ns slower than its extracted wires, so each trial takes off the shift that the estimate gives at the
+# branch's own loads against their extracted arrival.
+proc hang_leaf_buffers {flops master target_slow target_fast} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set group_count [expr {([llength $flops] + 7) / 8}]
+    set group_size [expr {([llength $flops] + $group_count - 1) / $group_count}]
+    set by_x {}
+    foreach flop $flops {
+        lappend by_x [list [lindex [center $flop] 0] $flop]
+    }
+    set by_x [lmap entry [lsort -integer -index 0 $by_x] {lindex $entry 1}]
+
+    # List the branches with spare fanout and their loads' extracted arrival
+    set branches {}
+    dict for {name depth} [clock_tree_nets] {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [net_loads $net] >= 8} continue
+        dict set branches $net [list $depth [mean_arrivals [load_pins $net]]]
+    }
+
+    set tried {}
+    for {set index 0} {$index < $group_count} {incr index} {
+        set group [lrange $by_x [expr {$index * $group_size}] [expr {($index + 1) * $group_size - 1}]]
+
+        # Place the leaf at its flops' centroid and connect them
+        set xs [lmap flop $group {lindex [center $flop] 0}]
+        set ys [lmap flop $group {lindex [center $flop] 1}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set leaf [odb::dbInst_create $block $master eco_mask_clock_leaf_$index]
+        $leaf setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $leaf setPlacementStatus PLACED
+        set leaf_net [odb::dbNet_create $block eco_mask_clock_$index]
+        $leaf_net setSigType CLOCK
+        [output_pin $leaf] connect $leaf_net
+        set clock_pins {}
+        foreach flop $group {
+            [$flop findITerm CLK] connect $leaf_net
+            lappend clock_pins [get_pins [$flop getName]/CLK]
+        }
+
+        # Take the six nearest branches
+        set candidates {}
+        dict for {net entry} $branches {
+            if {[net_loads $net] >= 8} continue
+            lappend candidates [list [expr {double([distance [[$net getFirstOutput] getInst] $leaf]) / $dbu}] $net]
+        }
+        set candidates [lrange [lsort -real -index 0 $candidates] 0 5]
+
+        # Try each and keep the best balanced. The estimate misses part of the wire from the branch to the leaf:
+        # in a development run a leaf 198 um from its branch came 0.2 ns later at the slow corner once extracted, and
+        # leaves within 106 um 0.02 ns, so each um counts 0.5 ps against a branch.
+        set distance_weight 0.0005
+        set input [$leaf findITerm A]
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate length net
+            lassign [dict get $branches $net] depth extracted
+            set loads [load_pins $net]
+            if {![dict exists $tried [$net getName]]} {
+                dict set tried [$net getName] [net_guides $net]
+                if {[$net getWire] ne "NULL"} {
+                    [odb::dbWire_create $net 1] append [$net getWire]
+                }
+            }
+            $input connect $net
+            estimate_net $net
+            estimate_net $leaf_net
+            lassign [mean_arrivals $loads] load_slow load_fast
+            lassign [mean_arrivals $clock_pins] slow fast
+            set slow [expr {$slow - ($load_slow - [lindex $extracted 0])}]
+            set fast [expr {$fast - ($load_fast - [lindex $extracted 1])}]
+            set error [expr {abs($slow - $target_slow) + abs($fast - $target_fast) + $distance_weight * $length}]
+            puts [format "Leaf %d on %s (depth %d, %d loads, %.0f um away): slow %.3f ns, fast %.3f ns" $index \
+                [$net getName] $depth [llength $loads] $length $slow $fast]
+            $input disconnect
+            estimate_net $net
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error $net $slow $fast]
+            }
+        }
+        if {$best eq ""} {
+            error "no clk branch with spare fanout for leaf $index"
+        }
+        lassign $best error branch slow fast
+        $input connect $branch
+        estimate_net $branch
+        estimate_net $leaf_net
+        puts [format "FIGURE eco clock leaf %s: %d sinks on %s (driver %s, now %d loads), slow %.3f ns, fast %.3f ns" \
+            [$leaf getName] [llength $group] [$branch getName] [[[$branch getFirstOutput] getInst] getName] \
+            [net_loads $branch] $slow $fast]
+        puts "Leaf [$leaf getName] sinks: [lmap flop $group {$flop getName}]"
+    }
+    return $tried
+}
+
+# Put a delay cell in front of each new flop's scan input that an existing net drives, where its hold slack
+# at the fast corner with scan_en free is under the guard. Repair cannot buffer that net, which is dont_touch.
+proc guard_scan_hold {flops nets_before guard} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    unset_case_analysis [get_ports scan_en]
+    set added 0
+    foreach flop $flops {
+        set iterm [$flop findITerm SCD]
+        set net [$iterm getNet]
+        if {![dict exists $nets_before [$net getName]]} continue
+        set pin [get_pins [$flop getName]/SCD]
+        set path [lindex [find_timing_paths -to $pin -path_delay min -scenes fast] 0]
+        set slack [get_property $path slack]
+        if {$slack >= $guard} continue
+        set name eco_mask_scan_hold_$added
+        set delay [odb::dbInst_create $block $master $name]
+        lassign [$flop getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block $name]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $delayed
+        [$delay findITerm A] connect $net
+        $net setDoNotTouch 1
+        [$delay findITerm X] connect $delayed
+        estimate_net $delayed
+        puts [format "Scan hold at %s: %.3f ns, delayed by %s" [$flop getName] $slack $name]
+        incr added
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    puts "FIGURE eco scan hold guard: $added delay cells"
+}
+
+proc added_cells {places_before} {
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $places_before [$inst getName]]} {
+            lappend added $inst
+        }
+    }
+    return $added
+}
+
+# Print the worst setup and hold slack of the paths through the new cells and into the new scan inputs, at each
+# corner, with scan_en held low and then free
+proc report_new_path_slack {title insts} {
+    set through {}
+    set scan_inputs {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins -quiet [$inst getName]/[$mterm getName]]
+            if {$pin eq ""} continue
+            if {[$iterm isOutputSignal]} {
+                lappend through $pin
+            } elseif {[$mterm getName] eq "SCD"} {
+                lappend scan_inputs $pin
+            }
+        }
+    }
+    set scan_enable [get_ports scan_en]
+    foreach mode {func shift_free} {
+        if {$mode eq "shift_free"} {
+            unset_case_analysis $scan_enable
+        }
+        foreach corner $::timing_corners {
+            foreach {check delay} {setup max hold min} {
+                # Read each search's paths before the next one, which frees them
+                set worst ""
+                set searches [list [list -through $through]]
+                if {[llength $scan_inputs]} {
+                    lappend searches [list -to $scan_inputs]
+                }
+                foreach search $searches {
+                    foreach path [find_timing_paths {*}$search -path_delay $delay -scenes $corner -group_path_count 1] {
+                        set slack [get_property $path slack]
+                        if {$worst eq "" || $slack < [lindex $worst 0]} {
+                            set worst [list $slack [get_full_name [get_property $path endpoint]]]
+                        }
+                    }
+                }
+                if {$worst eq ""} {
+                    error "no timed path through the new cells at $corner $check"
+                }
+                puts [format "FIGURE %s new paths %s %s %s: worst slack %.3f ns at %s" $title $mode $corner $check {*}$worst]
+            }
+        }
+    }
+    set_case_analysis 0 $scan_enable
+}
