@@ -946,12 +946,24 @@ def sweep(start, new_cells, rewires):
                     work.append(pins[pin])
     removed_nets = sorted({net for name in removed_set for pin, net in start.cells[name][1].items()
                            if start.direction(start.cells[name][0], pin) == "output"})
+    # An antenna diode on a removed net moves to the new net of the rewired pin that it stood beside, so that
+    # it keeps guarding that pin. Only a diode whose net had no rewired pin is removed.
+    replaced = collections.defaultdict(list)
+    for instance, pin, net in rewires:
+        old = start.cells[instance][1].get(pin)
+        if old is not None:
+            replaced[old].append(net)
     passive = []
+    moved = []
     removed_net_set = set(removed_nets)
     for name, (master, pins) in start.cells.items():
         if start.kind(master) == "passive" and pins and set(pins.values()) <= removed_net_set:
-            passive.append(name)
-    return sorted(removed) + sorted(passive), removed_nets
+            homes = sorted({new for net in pins.values() for new in replaced.get(net, [])})
+            if homes:
+                moved += [(name, pin, homes[0]) for pin in pins]
+            else:
+                passive.append(name)
+    return sorted(removed) + sorted(passive), removed_nets, sorted(moved)
 
 
 # Patch application and self-check
@@ -1186,8 +1198,9 @@ def run(args, began):
     prover.close()
 
     # Sweep the logic left without a load
-    removed_cells, removed_nets = sweep(start, builder.new_cells + registers, rewires)
-    log(f"removed {len(removed_cells)} cells and {len(removed_nets)} nets")
+    removed_cells, removed_nets, moved_diodes = sweep(start, builder.new_cells + registers, rewires)
+    log(f"removed {len(removed_cells)} cells and {len(removed_nets)} nets, moved {len(moved_diodes)} antenna diodes")
+    rewires = rewires + moved_diodes
 
     patch = {
         "start": args.start,

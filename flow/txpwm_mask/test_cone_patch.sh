@@ -232,7 +232,7 @@ problems = []
 if patch["counts"]["changed_registers"] != expected_changed:
     problems.append(f"changed registers {patch['counts']['changed_registers']}")
 rewired = {(entry["instance"], entry["pin"]) for entry in patch["rewire"]}
-if rewired != {("u_x.r\\[1\\]$_DFF_P_", "D"), ("r2$_DFF_P_", "D")}:
+if rewired != {("u_x.r\\[1\\]$_DFF_P_", "D"), ("r2$_DFF_P_", "D"), ("ANTENNA_1", "A")}:
     problems.append(f"rewired pins {sorted(rewired)}")
 registers = patch["new_registers"]
 if len(registers) != 1 or registers[0]["name"] != "mask_q$_DFFE_PP_" or registers[0]["pins"]["CLK"] != "clk":
@@ -240,7 +240,7 @@ if len(registers) != 1 or registers[0]["name"] != "mask_q$_DFFE_PP_" or register
 masters = sorted(cell["master"] for cell in patch["new_cells"])
 if masters != ["sg13g2_and2_1", "sg13g2_inv_1", "sg13g2_inv_1", "sg13g2_mux2_1", "sg13g2_tiehi", "sg13g2_xor2_1"]:
     problems.append(f"new cells {masters}")
-if sorted(patch["removed_cells"]) != ["ANTENNA_1", "_2_"]:
+if sorted(patch["removed_cells"]) != ["_2_"]:
     problems.append(f"removed cells {patch['removed_cells']}")
 if sorted(patch["removed_nets"]) != ["n3"]:
     problems.append(f"removed nets {patch['removed_nets']}")
