@@ -192,10 +192,10 @@ endef
 KLAYOUT_TECH := $(FLOW_HOME)/util/generate_klayout_tech.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(KIT_LEFS)
 
 # The settings name the LEF cells that may stay empty in GDS_ALLOW_EMPTY
-# $(1) level, $(2) GDS files merged in
+# $(1) level folder, $(2) GDS files merged in, $(3) design, if not the folder's name
 define stream_out
 	start=$$(date +%s); \
-	env $($@_SETTINGS) klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def -rd in_files="$(2)" \
+	env $($@_SETTINGS) klayout -zz -rd design_name=$(or $(3),$(1)) -rd in_def=build/$(1)/6_final.def -rd in_files="$(2)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/6_gds.log && \
 	echo "FIGURE 6_gds run time: $$(( $$(date +%s) - start )) s" | tee -a build/$(1)/logs/6_gds.log
@@ -410,7 +410,19 @@ $(call stamp,$(MASK)/5_eco.odb,$(MASK)/5_eco_grt.odb,flow/common/detail_route.tc
 $(MASK)/5_eco.odb:
 	$(call mask_stage,flow/common/detail_route.tcl)
 
-$(call stamp,$(MASK)/6_final.odb,$(MASK)/5_eco.odb,flow/common/final.tcl $(MASK_CLOCKED),$(TOP_SETTINGS) ROUTED_STAGE=5_eco)
+# Repair the new paths again on their extracted wires, since their placement estimates read them up to 1.5 ns
+# faster than the routed wires, and route the nets that the repair changed
+$(call stamp,$(MASK)/5_repair_grt.odb,$(MASK)/5_eco.odb,flow/txpwm_mask/eco_repair.tcl flow/txpwm_mask/eco_procs.tcl \
+  flow/common/congestion.tcl $(TOP)/6_final.v $(MASK_CLOCKED),$(TOP_SETTINGS) ECO_START_NETLIST=../txpwm/6_final.v)
+$(MASK)/5_repair_grt.odb:
+	$(call mask_stage,flow/txpwm_mask/eco_repair.tcl)
+
+$(call stamp,$(MASK)/5_repair.odb,$(MASK)/5_repair_grt.odb,flow/common/detail_route.tcl $(MASK_CLOCKED), \
+  $(TOP_SETTINGS) ROUTE_SOURCE=5_repair_grt ROUTE_TARGET=5_repair)
+$(MASK)/5_repair.odb:
+	$(call mask_stage,flow/common/detail_route.tcl)
+
+$(call stamp,$(MASK)/6_final.odb,$(MASK)/5_repair.odb,flow/common/final.tcl $(MASK_CLOCKED),$(TOP_SETTINGS) ROUTED_STAGE=5_repair)
 $(MASK)/6_final.odb:
 	$(call mask_stage,flow/common/final.tcl)
 
@@ -427,7 +439,7 @@ $(MASK)/klayout.lyt:
 $(call stamp,$(MASK)/6_final.gds,$(MASK)/6_final.odb $(MASK)/klayout.lyt,$(TOP_GDS_FILES) $(STREAM_OUT), \
   GDS_ALLOW_EMPTY="RM_IHPSG13_1P_BITKIT_.*")
 $(MASK)/6_final.gds:
-	$(call stream_out,txpwm_mask,$(KIT_GDS) $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(abspath $(TILE)/6_final.gds))
+	$(call stream_out,txpwm_mask,$(KIT_GDS) $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(abspath $(TILE)/6_final.gds),txpwm)
 
 # Views of the ECO'd top, one corner a session as for the release top; the block is still txpwm
 $(call stamp,$(MASK)/abstract/model.sdc,,constraints/txpwm_func.sdc)

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, and reviewed again later by working concrete cases through it.
 Each row gives the failing case, its severity, the fix and the test or run that covers it.
-Rows R1 to R8 come from the first review, rows S1 to S5 from the second, rows D1 and D2 from faults found while the specification was written, and rows F1 onwards from the first sign-off runs of the routed top (run P5), whose fixes changed the RTL before its freeze.
+Rows R1 to R8 come from the first review, rows S1 to S5 from the second, rows D1 and D2 from faults found while the specification was written, rows F1 onwards from the first sign-off runs of the routed top (run P5), whose fixes changed the RTL before its freeze, and rows M1-1 to M1-4 from the review of change M1, the transmit channel mask of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,23 @@ Rows R1 to R8 come from the first review, rows S1 to S5 from the second, rows D1
      - high
      - The word is gathered in two halves of four lanes, each registered beside its lanes, and a table read answers one core cycle later.
      - bench run ``apb`` (table reads of every lane); sign-off ``slack`` at the top
+   * - M1-1
+     - Software writes 0x00010000 to a 32-bit MASK at 0x014 to mask channel 16. The APB bridge carries only write data bits 15:0 and drives read data bits 15:0, so the register receives 0, channel 16 fires, and a read returns 0 in bits 31:16. Widening the bridge would add ``pclk`` and ``clk`` flops and change the released ``pclk`` chain.
+     - high
+     - Two 16-bit registers, MASK0 at 0x014 for channels 0 to 15 and MASK1 at 0x018 for channels 16 to 31. The bridge is not changed, and the bench's list of unmapped addresses loses 0x014 and 0x018.
+     - release 1.1 bench runs ``apb`` (walking ones and zeros through both registers, with bits 31:16 set) and ``mask`` (firings with only channel 0, 15, 16 or 31 masked, then an alternating pattern); sign-off ``bench`` of ``txpwm_mask``
+   * - M1-2
+     - The implementation sketch ANDed ``active`` with the mask bit. Both registers reset to 0, so a release 1.0 sequence (enable, then fire) would give every channel the idle code for the whole firing.
+     - high
+     - ``active`` is ANDed with the inverted mask bit.
+     - release 1.0's workload and vector runs, unchanged, pass on the patched RTL (sign-off ``bench`` of ``txpwm_mask``) and on its synthesized and ECO netlists (sign-off ``gatesim`` of ``txpwm_mask``, run P15); fault ``mask_polarity``
+   * - M1-3
+     - The top's tree has at most 8 sinks a leaf, the Liberty fanout limit. A mask flop hung on a register-file leaf that already drives 8 sinks makes it drive 9, and sign-off's electrical check fails on fanout. The register file has no clock gate to use instead.
+     - medium
+     - The ECO adds leaf buffers of 8 sinks, hung from branches with spare fanout and chosen for the arrival closest to the register file's leaves, and repairs hold on the new paths. They are listed under the ``[frozen]`` table's except with the new flops.
+     - sign-off ``electrical``, ``clocks`` and ``slack`` of ``txpwm_mask`` at both corners, and the own output skew and flat timing checks on the ECO'd top (run P15)
+   * - M1-4
+     - Goals on cells added and nets rerouted set from the synthesized patch alone. The top's timing ECO of run P8 added 36 repair cells and its router moved 8 neighbouring nets that it had not changed, so such bounds would be missed and could only be met by loosening them later.
+     - medium
+     - Each bound is the functional patch's count plus written allowances for repair and hold cells, fanout buffers, antenna diodes and rerouted neighbours, set before the first ECO run (eco/mask/README.rst, ECO targets).
+     - sign-off ``goals`` of ``txpwm_mask`` (run P15)

@@ -6,7 +6,7 @@ import pya
 colors = {
     "macro": 0x808080, "apb": 0xd62728, "sequencer": 0xff7f0e, "output": 0x9467bd, "other": 0x2ca02c,
     "lane0": 0x1f77b4, "lane1": 0x17becf, "lane2": 0x1f77b4, "lane3": 0x17becf,
-    "lane4": 0x1f77b4, "lane5": 0x17becf, "lane6": 0x1f77b4, "lane7": 0x17becf,
+    "lane4": 0x1f77b4, "lane5": 0x17becf, "lane6": 0x1f77b4, "lane7": 0x17becf, "eco": 0x000000,
 }
 
 # Read the boxes into one layer per group

@@ -235,6 +235,13 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 puts "Held [llength $held] cells and nets of the start as dont_touch"
 
+# List them for the repair on the routed wires, which holds the same
+set handle [open $build/reports/5_eco_held.txt w]
+foreach object $held {
+    puts $handle "[expr {[string match *dbInst* $object] ? "cell" : "net"}] [$object getName]"
+}
+close $handle
+
 # Time the start's nets on their extracted wires and the new nets on placement estimates. The estimates of the
 # start's changed nets are dropped, because a placement estimate of a clock branch reads it up to 0.2 ns slower
 # than its extracted wires.
@@ -267,6 +274,23 @@ report_corner_slack repaired
 # Guard the scan hops from existing flops into new ones with the same margin
 guard_scan_hold $new_registers $nets_before $hold_margin
 report_new_path_slack repaired [added_cells $places_before]
+
+# Legalize the repair's cells, estimate the new nets again where they now stand, and repair once more, since
+# legalization moves new cells by tens of um in the full strip around the register file
+global_connect
+legalize_new $places_before
+foreach net [$block getNets] {
+    if {![dict exists $nets_before [$net getName]] && ![$net isSpecial]} {
+        est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+}
+sta::delays_invalid
+report_new_path_slack legalized [added_cells $places_before]
+repair_timing -setup -setup_margin $setup_margin -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+report_new_path_slack repaired_again [added_cells $places_before]
 foreach object $held {
     $object setDoNotTouch 0
 }

@@ -96,9 +96,13 @@ proc place_at_centroids {insts} {
         foreach inst $insts {
             set xs {}
             set ys {}
+            # A register goes by its inputs alone, because its output may run to every lane, and the logic
+            # that writes and reads it belongs beside the register file
+            set register [string match *dfrbp* [[$inst getMaster] getName]]
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net isSpecial]} continue
+                if {$register && [$iterm isOutputSignal]} continue
                 if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 16} continue
                 foreach other [$net getITerms] {
                     set neighbour [$other getInst]
@@ -557,7 +561,7 @@ proc guard_scan_hold {flops nets_before guard} {
         lassign [$flop getLocation] x y
         $delay setLocation $x $y
         $delay setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block $name]
+        set delayed [odb::dbNet_create $block ${name}_net]
         $net setDoNotTouch 0
         $iterm disconnect
         $iterm connect $delayed
@@ -629,4 +633,55 @@ proc report_new_path_slack {title insts} {
         }
     }
     set_case_analysis 0 $scan_enable
+}
+
+# Read the list of held cells and nets that the ECO stage wrote, as a dict of kind and name
+proc read_held {file} {
+    set handle [open $file]
+    set listed [dict create]
+    foreach line [split [read $handle] \n] {
+        if {$line eq ""} continue
+        lassign [split $line " "] kind name
+        if {$kind ni {cell net}} {
+            error "$file: unexpected line '$line'"
+        }
+        dict set listed $kind [string range $line [expr {[string length $kind] + 1}] end] 1
+    }
+    close $handle
+    return $listed
+}
+
+# Hold the listed cells and nets that still exist as dont_touch, and return them
+proc hold_listed {file} {
+    set block [ord::get_db_block]
+    set listed [read_held $file]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $listed cell [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[dict exists $listed net [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    if {![llength $held]} {
+        error "no cell or net of $file was found"
+    }
+    return $held
+}
+
+# Return the cells that the list does not hold: the ECO's own and the release cells on its paths
+proc held_complement {file} {
+    set listed [read_held $file]
+    set free {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $listed cell [$inst getName]]} {
+            lappend free $inst
+        }
+    }
+    return $free
 }
