@@ -458,6 +458,15 @@ $(MASK)/abstract/txpwm.lef: $(MASK)/abstract/txpwm_slow.lib
 
 MASK_VIEWS := $(MASK)/abstract/txpwm.lef $(foreach corner,$(CORNERS),$(MASK)/abstract/txpwm_$(corner).lib)
 
+# Picture of the routed ECO'd top, with the cells that the ECO added marked in black
+.PHONY: mask-picture
+mask-picture: $(MASK)/6_final.odb $(MASK)/reports/eco_changes.txt
+	@mkdir -p build/pictures
+	PICTURE_DB=$(MASK)/6_final.odb PICTURE_BOXES=build/pictures/txpwm_mask_routed.tsv \
+	  PICTURE_ADDED=$(MASK)/reports/eco_changes.txt $(OPENROAD) scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=build/pictures/txpwm_mask_routed.tsv \
+	  -rd png=build/pictures/txpwm_mask_routed.png -rd width=900
+
 .PHONY: mask-eco mask-final
 mask-eco: $(MASK)/5_eco_grt.odb
 mask-final: $(MASK)/6_final.odb $(MASK)/6_final.gds $(MASK)/reports/eco_changes.txt $(MASK_VIEWS)

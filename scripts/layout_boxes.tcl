@@ -11,8 +11,8 @@ set added [dict create]
 if {[info exists ::env(PICTURE_ADDED)]} {
   set handle [open $::env(PICTURE_ADDED)]
   foreach line [split [read $handle] \n] {
-    if {[lindex $line 0] eq "added"} {
-      dict set added [lindex $line 1] 1
+    if {[string match "added *" $line]} {
+      dict set added [string range $line 6 end] 1
     }
   }
   close $handle

@@ -41,11 +41,16 @@ run_signoff() {
   run_check "signoff_$level" signoff run signoff/$level.toml --out "$out/$level" -j "$cores" "${options[@]}"
   local verdict=$(grep -h '^SIGNOFF' "$out/signoff_$level.log" | tail -1)
   echo "signoff_$level: ${verdict:-no SIGNOFF line}" | tee -a "$summary"
-  if [[ $verdict != "SIGNOFF PASS"* ]] && ! grep -q "^FAIL signoff_$level" "$summary"; then
+  # An open level has failed only on items that signoff/pending lists; it is not signed off
+  if [[ $verdict == "SIGNOFF OPEN"* ]]; then
+    echo "OPEN signoff_$level: the items of signoff/pending are open" | tee -a "$summary"
+    open_levels=$((open_levels + 1))
+  elif [[ $verdict != "SIGNOFF PASS"* ]] && ! grep -q "^FAIL signoff_$level" "$summary"; then
     echo "FAIL signoff_$level: no SIGNOFF PASS line" | tee -a "$summary"
     failures=$((failures + 1))
   fi
 }
+open_levels=0
 for level in txpwm_tile txpwm; do
   run_signoff $level
 done
@@ -91,6 +96,8 @@ run_check reset_xcheck_mask env RESET_XCHECK_WORK=build/reset_xcheck/mask RESET_
 echo "== summary"
 if [[ $failures -ne 0 ]]; then
   echo "SIGN-OFF FAIL: $failures checks failed" >> "$summary"
+elif [[ $open_levels -ne 0 ]]; then
+  echo "SIGN-OFF OPEN: $open_levels levels with open items in signoff/pending" >> "$summary"
 else
   echo "SIGN-OFF PASS" >> "$summary"
 fi

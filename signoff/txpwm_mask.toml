@@ -77,7 +77,7 @@ reason = "No register is wider than 16 bits, so the upper read-data bits are 0."
 start = "build/txpwm/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The new mask flops, the cells that the ECO adds (eco_mask_*: the patch's logic and tie cells, the new clock
-# leaf buffers and the repair's buffers), and the 81 cells that the functional patch removes, which
+# leaf buffers and the repair's buffers), and the 78 cells that the functional patch removes, which
 # build/txpwm_mask/patch_report.txt lists
 except = [
   "u_regfile.mask_low_q*", "u_regfile.mask_high_q*", "eco_mask_*",
@@ -90,8 +90,7 @@ except = [
   "_19084_", "_19085_", "_19086_", "_19087_", "_19147_", "_19148_", "_19202_", "_19203_",
   "_19204_", "_19205_", "_19253_", "_19254_", "_19277_", "_19307_", "_19308_", "_19368_",
   "_19369_", "_19370_", "_19417_", "_19418_", "_19419_", "_19420_", "_20517_", "wire4083",
-  "wire5051", "wire5256", "wire5257", "wire5823", "wire5824", "wire5882", "ANTENNA_18", "ANTENNA_25",
-  "ANTENNA_68",
+  "wire5051", "wire5256", "wire5257", "wire5823", "wire5824", "wire5882",
 ]
 reason = "Release 1.1 adds 32 mask flops with their logic, clock leaf buffers and repair cells, and removes the released gates whose loads the patch moved to new logic."
 
