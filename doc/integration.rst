@@ -6,6 +6,7 @@ It is a rectangle of 2998.08 by 1198.26 um with four routed tiles and 16 SRAM ma
 The ports and registers are described in the interface description (Tethys-TXPWM interface), and the function in the specification (Tethys-TXPWM specification).
 
 Every figure below comes from run P13, the ``make signoff`` that signed off release 1.0 with SIGNOFF PASS at both levels, unless a table says otherwise.
+Release 1.1 is the same block with the transmit channel mask added as an ECO, and what changes for you is given under Release 1.1 below.
 Positions are in um from the lower left corner of the block in its delivered orientation (R0), times in ns.
 
 Views
@@ -56,6 +57,58 @@ The tile's folder, ``build/handoff/txpwm_tile/``, holds the same views of ``txpw
      - ``manifest.txt``
      - Checking that the views you hold come from one build. It lists each delivered file with its size, SHA-256 checksum, source and the command that made it, and the commit of the checkout that ran the hand-off.
      -
+
+Release 1.1
+-----------
+
+Release 1.1 adds MASK0 at 0x014 and MASK1 at 0x018, the transmit channel mask (Tethys-TXPWM interface, Registers).
+It was made as an ECO on release 1.0's routed top, so the outline, the pins and their order, the supply pins, the obstructions, the tiles and the placement of every release 1.0 cell are unchanged, and the abstract LEF written in run P15 is byte for byte release 1.0's.
+``make handoff`` writes the ECO'd top's views to ``build/handoff/txpwm_mask/`` under the same file names as release 1.0's top (``txpwm.gds``, ``txpwm.lef``, ``txpwm_slow.lib`` and so on), since the block is still ``txpwm``, and the tile's views in ``build/handoff/txpwm_tile/`` serve both releases.
+Its ``open_items.txt`` lists the one sign-off item that is open for release 1.1, an ECO target on the count of rerouted nets that does not bear on the block's use.
+
+The ECO added 32 scan flops, which stand in the top's ``clk`` chains 17 and 18.
+Take the chain lengths of release 1.1 from this table, and the others from Scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Release 1.0
+     - Release 1.1
+   * - ``scan_in[17]`` to ``scan_out[17]``
+     - 727 flops
+     - 748 flops
+   * - ``scan_in[18]`` to ``scan_out[18]``
+     - 726 flops
+     - 737 flops
+
+The figures of release 1.1 below come from run P16, which signed off the ECO'd top.
+Where a figure is not in this table, release 1.0's holds for release 1.1 too, because the ECO kept the clock tree, the ports and the output registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (P13)
+     - Release 1.1 (P16)
+   * - Setup slack at the slow corner, both modes
+     - +0.228 ns
+     - +0.027 ns
+   * - Hold slack at the fast corner, both modes
+     - +0.050 ns
+     - +0.048 ns
+   * - Output skew across the 608 output registers at slow, typical and fast
+     - 0.183, 0.167, 0.149 ns
+     - 0.178, 0.167, 0.149 ns
+   * - Power at the bench's workload
+     - 105.2 mW
+     - 105.8 mW
+   * - Static IR drop
+     - 0.21%
+     - 0.21%
+   * - Flat timing across the tiles, port budgets included
+     - met
+     - met: +0.027 ns setup at slow, +0.048 ns hold at fast, +0.049 ns hold into the tiles at fast
 
 Placement and routing
 ---------------------

@@ -1,12 +1,78 @@
-Tethys-TXPWM release 1.0
-=========================
+Tethys-TXPWM release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the transmit channel mask, MASK0 and MASK1 (Tethys-TXPWM interface, Registers), to release 1.0.
+A masked channel sends the idle code through a firing, so its driver stays idle, while every other channel sends exactly the codes of release 1.0 and the firing's timing and status are unchanged.
+The change was made as an ECO on release 1.0's routed top of run P13: the tiles, the outline, the pins, the placement of every released cell and the clock tree are kept.
+The ECO was made in run P15, and run P16, a ``make signoff`` from a clean checkout of commit 9a44522 with the build kept, signed it off.
+
+Release 1.1 is not signed off in full.
+Every check of the ECO'd top's sign-off run passes but one of its own ECO targets: the number of rerouted nets, whose bound of 324 counted only the released nets, while sign-off counts every net routed anew, the ECO's own new nets among them (1,062).
+The item stands in ``signoff/pending``, so the run ends SIGNOFF OPEN for the ECO'd top, and ``make handoff`` hands the ECO'd top off with the item in its ``open_items.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, bench, model and case changes, as one patch on release 1.0's files
+     - ``eco/mask/mask.patch``, applied by ``make mask-src`` to ``build/txpwm_mask/src``
+   * - Functional patch from the netlists, ECO stages
+     - ``flow/txpwm_mask/``
+   * - Sign-off configuration with the frozen table and the ECO targets
+     - ``signoff/txpwm_mask.toml``
+   * - Faults in the mask logic that the bench must catch
+     - ``eco/mask/faults/``
+   * - Hand-off views of the ECO'd top, named as release 1.0's top
+     - ``build/handoff/txpwm_mask/`` after ``make signoff`` and ``make handoff``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of run P16
+     - Release 1.0 top (P13)
+     - Release 1.1 top
+   * - Setup slack at the slow corner
+     - +0.228 ns
+     - +0.027 ns
+   * - Hold slack at the fast corner
+     - +0.050 ns
+     - +0.048 ns
+   * - Cells added, removed, moved, resized by the ECO
+     -
+     - 410, 78, 0, 0
+   * - Scan chains 17 and 18
+     - 727 and 726 flops
+     - 748 and 737 flops
+   * - Output skew at slow, typical, fast
+     - 0.183, 0.167, 0.149 ns
+     - 0.178, 0.167, 0.149 ns
+   * - Static IR drop
+     - 0.21%
+     - 0.21%
+   * - Power at the workload
+     - 105.2 mW
+     - 105.8 mW
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+
+Flat timing across the tiles, port budgets included, passes in both modes at the slow and fast corners on the ECO'd top too (run P16), with +0.027 ns setup at slow and +0.048 ns hold at fast between registers and +0.049 ns hold into the tiles at fast.
+The known limits of release 1.0 hold for release 1.1 too.
+The new flops' clock leaves hang from four branches of the register file's tree, and every released cell was held while the new paths were repaired, so no released cell was moved or resized.
+
+Release 1.0
+-----------
 
 Release 1.0 delivers ``txpwm``, the 32-channel five-level PWM transmit encoder, as a hard block in IHP SG13G2 for 135 MHz: the top level with four instances of the hardened tile ``txpwm_tile`` and 16 SRAM macros.
 It was signed off in run P13, a ``make signoff`` from a clean checkout of commit 7996fa1, with the RTL frozen at commit 54dcaf0.
 The release commit, 88f7cd5, changed only documents and the sign-off and hand-off scripts, so it rebuilds the same layouts, and run P14 signed it off again with sign-off's release bars and handed it off.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +97,7 @@ Contents
 The hand-off views are built, not committed: they come from the checkout and the installed tools.
 
 Figures of run P13
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +135,7 @@ Flat timing across the tiles, port budgets included, passes in both modes at the
 The README gives the full table of targets.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - Capture-mode timing is not signed off, and ``scan_en`` and ``scan_mode`` are untimed constants: change them only with both clocks stopped.
 - The SRAMs are not tested through scan; their built-in self-test pins are tied off, and the tables are checked over APB.

@@ -250,3 +250,28 @@ The record of each run is in the file that the last column names.
      - as P13
      - as P13
      - ``p14_release_signoff.rst``
+   * - P15
+     - 7b924fc
+     - ECO'd top
+     - release 1.1's ECO on P13's routed top, ten runs to a routed, extracted top; sign-off of the last: every check but the frozen except list and the rerouted-net goal
+     - +0.027 (sign-off, slow); -1.758, -1.211, -0.145 in earlier runs
+     - 0
+     - +0.048 (sign-off, fast); -0.053 in run 5
+     - 0
+     - 0
+     - 12,665 logic cells; 410 added, 78 removed
+     - 51.3% of rows
+     - ``p15_mask_eco.rst``
+   * - P16
+     - 9a44522
+     - all
+     - ``make signoff`` on P15's build: release 1.0's levels SIGNOFF PASS, the ECO'd top SIGNOFF OPEN (rerouted nets), own checks of both tops pass
+     - +0.195 (tile), +0.228 (top), +0.027 (ECO'd top)
+     - 0
+     - +0.047 (tile), +0.050 (top), +0.048 (ECO'd top)
+     - 0
+     - 0
+     - as P13; ECO'd top as P15
+     - as P13; ECO'd top as P15
+     - ``p16_release_1_1.rst``
+

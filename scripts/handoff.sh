@@ -99,12 +99,14 @@ if [[ ${#missing[@]} -ne 0 ]]; then
     give_up "${#missing[@]} inputs missing"
 fi
 
-# Check that sign-off passed every level on these very files
+# Check that sign-off passed every level on these very files, or left open only what signoff/pending lists
 echo "Checking the sign-off run of each level"
+open_dir=$(mktemp -d)
+trap 'rm -rf "$open_dir"' EXIT
 for level in "${levels[@]}"; do
-    python3 - "$signoff/$level/report.json" "$build" "$level" <<'EOF' || fail "signoff-$level" "see the line above"
+    python3 - "$signoff/$level/report.json" "$build" "$level" "$open_dir/open_$level.txt" <<'EOF' || fail "signoff-$level" "see the line above"
 import hashlib, json, pathlib, sys
-report_file, build, level = sys.argv[1], pathlib.Path(sys.argv[2]), sys.argv[3]
+report_file, build, level, open_file = sys.argv[1], pathlib.Path(sys.argv[2]), sys.argv[3], pathlib.Path(sys.argv[4])
 report = json.load(open(report_file))
 problems = []
 if report.get("name") != level:
@@ -113,13 +115,25 @@ if report.get("name") != level:
 for name in (f"build/{level}/6_final.gds", f"build/{level}/6_final.odb"):
     if name not in report["inputs"]:
         problems.append(f"sign-off did not read {name}")
-if report.get("verdict") != "PASS":
+if report.get("verdict") not in ("PASS", "OPEN"):
     problems.append(f"verdict {report.get('verdict')}")
 if report.get("not_run"):
     problems.append(f"checks not run: {report['not_run']}")
-failed = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]
+# An open level may fail only on items that signoff/pending lists, and each is written out with its reason
+failed, open_items = [], []
+for name, check in report["checks"].items():
+    if check["status"] in ("pass", "n/a"):
+        continue
+    items = [item for item in check.get("items", []) if item.get("status") not in ("pass", "n/a")]
+    if check["status"] != "fail" or not items or any(not item.get("pending") for item in items):
+        failed.append(name)
+    open_items += [f"{level}:{name}:{item['name']}  {item['text']}: {item.get('pending')}" for item in items]
 if failed:
     problems.append(f"checks not passed: {failed}")
+if report.get("verdict") == "OPEN" and not open_items:
+    problems.append("verdict OPEN with no open item")
+open_file.parent.mkdir(parents=True, exist_ok=True)
+open_file.write_text("".join(line + "\n" for line in open_items))
 compared = 0
 for name, digest in report["inputs"].items():
     path = build / name.removeprefix("build/") if name.startswith("build/") else pathlib.Path(name)
@@ -132,15 +146,18 @@ for name, digest in report["inputs"].items():
 if problems:
     print(f"FAIL {level}: " + "; ".join(problems))
     sys.exit(1)
-print(f"PASS {level}: verdict PASS, all {compared} inputs as sign-off read them")
+print(f"PASS {level}: verdict {report['verdict']}, all {compared} inputs as sign-off read them"
+      + (f", {len(open_items)} items open in signoff/pending" if open_items else ""))
 EOF
-    grep -q "^SIGNOFF PASS $level:" "$signoff/signoff_$level.log" || fail "signoff-log-$level" "$signoff/signoff_$level.log has no SIGNOFF PASS line"
+    grep -qE "^SIGNOFF (PASS|OPEN) $level:" "$signoff/signoff_$level.log" ||
+        fail "signoff-log-$level" "$signoff/signoff_$level.log has no SIGNOFF PASS or OPEN line"
     grep -q "^PASS signoff_$level " "$signoff/summary.txt" || fail "summary-$level" "$signoff/summary.txt does not pass signoff_$level"
 done
 for check in "${own_checks[@]}"; do
     grep -q "^PASS $check " "$signoff/summary.txt" || fail "own-$check" "$signoff/summary.txt does not pass $check"
 done
-grep -qx 'SIGN-OFF PASS' "$signoff/summary.txt" || fail "summary" "$signoff/summary.txt does not end the run with SIGN-OFF PASS"
+tail -1 "$signoff/summary.txt" | grep -qE '^SIGN-OFF (PASS|OPEN: [0-9]+ levels with open items in signoff/pending)$' ||
+    fail "summary" "$signoff/summary.txt does not end the run with SIGN-OFF PASS or OPEN"
 if grep -q '^FAIL' "$signoff/summary.txt"; then
     fail "summary" "$signoff/summary.txt lists a failed check"
 fi
@@ -279,6 +296,9 @@ for level in "${levels[@]}"; do
     for check in ${own_checks_of[$level]}; do
         take "$level" "reports/$check.log" "$signoff/$check.log" "bash scripts/signoff.sh (own check $check)"
     done
+    if [[ -s $open_dir/open_$level.txt ]]; then
+        take "$level" open_items.txt "$open_dir/open_$level.txt" "bash scripts/handoff.sh (open items of signoff/pending)"
+    fi
     folder=${flat_timing_of[$level]:-}
     if [[ -n $folder ]]; then
         while IFS= read -r -d '' report; do

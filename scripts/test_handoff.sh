@@ -95,6 +95,21 @@ run_case mask_check scripts/handoff.sh HANDOFF_BUILD="$build" HANDOFF_SIGNOFF="$
     HANDOFF_OUT="$work/mask_check/handoff" HANDOFF_WORK="$work/mask_check/handoff_work"
 expect_fail mask_check HANDOFF "^FAIL own-scan_flush_mask: "
 
+# Leave an item of the ECO'd top's open run off the pending list
+link_copy "$signoff" "$work/unlisted_open/signoff"
+rm "$work/unlisted_open/signoff/txpwm_mask/report.json"
+python3 - "$signoff/txpwm_mask/report.json" "$work/unlisted_open/signoff/txpwm_mask/report.json" <<'EOF'
+import json, sys
+report = json.load(open(sys.argv[1]))
+for check in report["checks"].values():
+    for item in check.get("items", []):
+        item.pop("pending", None)
+json.dump(report, open(sys.argv[2], "w"))
+EOF
+run_case unlisted_open scripts/handoff.sh HANDOFF_BUILD="$build" HANDOFF_SIGNOFF="$work/unlisted_open/signoff" \
+    HANDOFF_OUT="$work/unlisted_open/handoff" HANDOFF_WORK="$work/unlisted_open/handoff_work"
+expect_fail unlisted_open HANDOFF "^FAIL txpwm_mask: .*checks not passed: \\['goals'\\]"
+
 # Let sign-off have timed the tile's slow corner with the typical corner's reference register
 link_copy "$signoff" "$work/other_reference/signoff"
 timing=$work/other_reference/signoff/txpwm_tile/timing/func

@@ -80,3 +80,34 @@ Fill cells are not counted by the frozen check.
    * - nets_rerouted
      - 324
      - The 201 released nets whose pins the patch changes and the 78 nets that it removes, 32 scan nets at most (one for each new flop, where it is stitched in), the scan enable net, 4 clock branch nets that take the new leaf buffers, and 8 neighbouring nets as in run P8
+
+The bound on removed cells counts three antenna diodes that the first version of the patch removed.
+Each guarded the D pin of a tag register that the patch rewires, and their gaps in the diode numbering crashed the detailed route's antenna repair, so the patch now moves them to the new net of that pin (run P15) and removes 78 cells.
+The bound on rerouted nets was derived from the released nets alone, but sign-off's figure counts every net routed anew against the start, the ECO's new nets among them: run P15 measured 1,062, and the miss stands in ``signoff/pending``.
+
+Results
+-------
+
+Run P15 made the ECO, and run P16 signed it off with ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Run P15
+   * - cells_added
+     - 426
+     - 410
+   * - cells_removed
+     - 81
+     - 78
+   * - cells_resized
+     - 0
+     - 0
+   * - cells_moved
+     - 0
+     - 0
+   * - nets_rerouted
+     - 324
+     - 1,062 (open)

@@ -3,6 +3,7 @@
 Tethys-TXPWM is the 32-channel five-level PWM transmit encoder of an ultrasound pulser chip.
 It plays one stored transmit waveform on 32 channels, each with its own focusing delay and apodization, and sends one 19-bit edge code per channel every four core cycles (1.08 G channel-intervals per second) to the high-voltage driver array.
 It is built in IHP SG13G2 at 135 MHz as the top level `txpwm`, which holds four instances of the hardened tile `txpwm_tile` and 16 SRAM macros.
+Release 1.1 adds a per-channel transmit mask, made as an ECO on release 1.0's routed top.
 
 ![Routed top level](runs/pictures/txpwm_routed.png)
 
@@ -10,35 +11,39 @@ The picture shows the routed top level of run P13: the waveform and carrier SRAM
 
 ## Targets and results
 
-Figures come from run P13: `make signoff` from a clean checkout of commit 7996fa1 (RTL frozen at 54dcaf0) with the build of run P12 kept, which redid both levels' stages from routing on, ran `signoff run` at both levels (SIGNOFF PASS at each, the outline goals included) and the own checks on the same build, and ended `SIGN-OFF PASS`.
+Figures of the tile and of release 1.0's top come from run P13: `make signoff` from a clean checkout of commit 7996fa1 (RTL frozen at 54dcaf0) with the build of run P12 kept, which redid both levels' stages from routing on, ran `signoff run` at both levels (SIGNOFF PASS at each, the outline goals included) and the own checks on the same build, and ended `SIGN-OFF PASS`.
+Figures of release 1.1's ECO'd top come from run P16, `make signoff` from a clean checkout of commit 9a44522 with the build of run P15 kept, which signed off the ECO'd top (SIGNOFF OPEN on one ECO target, below) and ran the own checks on it.
 Timing is sign-off's, with extracted parasitics, 5% OCV and the kit's slow (1.08 V, 125 C) and fast corners.
 Run records are in `runs/`.
 
-| Target | Specification | Tile | Top | Source |
-|---|---|---|---|---|
-| Core clock at the slow corner, with OCV | 7.407 ns (135 MHz) | +0.195 ns setup slack | +0.228 ns setup slack | `signoff` slack, both modes |
-| Hold at the fast corner | met | +0.047 ns | +0.050 ns | `signoff` slack |
-| Flat timing across the tiles, port budgets included | met | | met at slow and fast in `func` and `shift`: +0.195 ns setup at slow and +0.050 ns hold at fast between registers, +0.054 ns hold into and +0.170 ns out of the tiles at fast, ports at least +0.337 ns setup (`scan_out`, slow) and +0.054 ns hold (`scan_in`, fast) | `scripts/flat_timing.sh` |
-| Throughput | 8 intervals per cycle, 1.08 G channel-intervals per second | | 8.000 intervals per cycle, 1.080 G per second | bench run `test=workload` |
-| Latency, read-address register to block output register | at most 16 cycles, identical for every channel and interval | | 10 cycles for all 608 output bits, traced in the final netlists | `scripts/latency.tcl` |
-| Stage balance, routed | every lane stage 60% to 100% of the period | 75.0% to 89.1% | SRAM read 90.4%, tile crossings 15.6% and 23.1% (listed apart) | `scripts/stage_balance.tcl` |
-| Fanout of tile registers after routing | at most 32 sinks | at most 8 | | `scripts/routed_fanout.tcl` |
-| Output skew across the 608 output registers | at most 0.5 ns | | 0.183 ns slow, 0.167 ns typical, 0.149 ns fast | `scripts/output_skew.sh` |
-| Tile utilization | 58% | 57.7% after routing | | `scripts/outline.tcl` |
-| Channels between tiles | at most 30 um | | 29.76 um | `scripts/outline.tcl` |
-| Outline | about 2.5:1, long side east-west; die area at most 528,800 um2 (tile) and 3,592,500 um2 (top) | 724.80 x 729.54 um, 528,771 um2 | 2998.08 x 1198.26 um, 3,592,479 um2, 2.50:1 | `scripts/outline.tcl`, `signoff` goals |
-| Static IR drop | 1.0% per level | 0.06% | 0.21% | `signoff` ir |
-| DRC, LVS, antennas | clean, no waiver | clean | clean | `signoff` drc, lvs, antenna |
-| Scan | every chain shifts | 4 chains of 421 or 422 flops | 21 chains, the tile reset pipeline flop passes a 0 | `scripts/scan_flush.sh` |
-| Known outputs after reset | no control output unknown | | `tx_code`, PREADY, PSLVERR and PRDATA known | `scripts/reset_xcheck.sh` |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `signoff` coverage |
-| Cells | tile 34,800 and top 18,000 at most | 18,737 logic cells | 12,392 logic cells, 87,340 placed cells at both levels | `signoff` size |
-| Power at the workload | none set | 16.8 mW a tile | 105.2 mW, of which the four tiles take 67.3 mW | `signoff` power |
+| Target | Specification | Tile | Top | ECO'd top, release 1.1 | Source |
+|---|---|---|---|---|---|
+| Core clock at the slow corner, with OCV | 7.407 ns (135 MHz) | +0.195 ns setup slack | +0.228 ns setup slack | +0.027 ns setup slack | `signoff` slack, both modes |
+| Hold at the fast corner | met | +0.047 ns | +0.050 ns | +0.048 ns | `signoff` slack |
+| Flat timing across the tiles, port budgets included | met | | met at slow and fast in `func` and `shift`: +0.195 ns setup at slow and +0.050 ns hold at fast between registers, +0.054 ns hold into and +0.170 ns out of the tiles at fast, ports at least +0.337 ns setup (`scan_out`, slow) and +0.054 ns hold (`scan_in`, fast) | met at slow and fast in `func` and `shift`: +0.027 ns setup at slow and +0.048 ns hold at fast between registers, +0.049 ns hold into and +0.170 ns out of the tiles at fast, ports at least +0.322 ns setup (`scan_out`, slow) and +0.050 ns hold (`scan_in`, fast) | `scripts/flat_timing.sh` |
+| Throughput | 8 intervals per cycle, 1.08 G channel-intervals per second | | 8.000 intervals per cycle, 1.080 G per second | 8.000 intervals per cycle | bench run `test=workload` |
+| Latency, read-address register to block output register | at most 16 cycles, identical for every channel and interval | | 10 cycles for all 608 output bits, traced in the final netlists | 10 cycles for all 608 output bits | `scripts/latency.tcl` |
+| Stage balance, routed | every lane stage 60% to 100% of the period | 75.0% to 89.1% | SRAM read 90.4%, tile crossings 15.6% and 23.1% (listed apart) | SRAM read 90.4%, tile crossings 15.9% and 23.1% | `scripts/stage_balance.tcl` |
+| Fanout of tile registers after routing | at most 32 sinks | at most 8 |  | | `scripts/routed_fanout.tcl` |
+| Output skew across the 608 output registers | at most 0.5 ns | | 0.183 ns slow, 0.167 ns typical, 0.149 ns fast | 0.178 ns slow, 0.167 ns typical, 0.149 ns fast | `scripts/output_skew.sh` |
+| Tile utilization | 58% | 57.7% after routing |  | | `scripts/outline.tcl` |
+| Channels between tiles | at most 30 um | | 29.76 um | as release 1.0 (frozen) | `scripts/outline.tcl` |
+| Outline | about 2.5:1, long side east-west; die area at most 528,800 um2 (tile) and 3,592,500 um2 (top) | 724.80 x 729.54 um, 528,771 um2 | 2998.08 x 1198.26 um, 3,592,479 um2, 2.50:1 | as release 1.0 (frozen) | `scripts/outline.tcl`, `signoff` goals |
+| Static IR drop | 1.0% per level | 0.06% | 0.21% | 0.21% | `signoff` ir |
+| DRC, LVS, antennas | clean, no waiver | clean | clean | clean | `signoff` drc, lvs, antenna |
+| Scan | every chain shifts | 4 chains of 421 or 422 flops | 21 chains, the tile reset pipeline flop passes a 0 | 21 chains, chains 17 and 18 at 748 and 737 flops | `scripts/scan_flush.sh` |
+| Known outputs after reset | no control output unknown | | `tx_code`, PREADY, PSLVERR and PRDATA known | as release 1.0, and MASK0 and MASK1 read 0 | `scripts/reset_xcheck.sh` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` coverage |
+| Cells | tile 34,800 and top 18,000 at most | 18,737 logic cells | 12,392 logic cells, 87,340 placed cells at both levels | 12,665 logic cells; the ECO added 410 and removed 78 | `signoff` size |
+| Power at the workload | none set | 16.8 mW a tile | 105.2 mW, of which the four tiles take 67.3 mW | 105.8 mW | `signoff` power |
 
 ## State
 
-The design is signed off: both levels pass a whole `signoff run` in both modes at every corner (run P13), and the own checks of the targets that the command does not measure pass on the same build.
-No item is open, so the repository holds no `signoff/pending`.
+Release 1.0 is signed off: both levels pass a whole `signoff run` in both modes at every corner (run P13), and the own checks of the targets that the command does not measure pass on the same build.
+
+Release 1.1 is not signed off in full.
+Its ECO'd top passes every check of its `signoff run` (timing, electrical, DRC, LVS, equivalence with the patched RTL's netlist, the bench and its mask faults, the frozen layout and three of the four ECO targets) and every own check (run P16), but one ECO target is missed and stands in `signoff/pending`, so that run ends SIGNOFF OPEN and `make signoff` ends `SIGN-OFF OPEN`:
+- `nets_rerouted` is 1,062 against a bound of 324. The bound counted only the released nets that the ECO rewires (eco/mask/README.rst, ECO targets), but sign-off counts every net routed anew, the ECO's own new nets among them. The detailed routes rerouted 332 released nets.
 
 The flow's own timing is sign-off's: the stages read the Liberty that sign-off reads, and the final stage and the ECO extract one SPEF a corner as sign-off does, so the final databases of both levels read the same worst setup and hold slack in the flow and in sign-off (run P11).
 The outline is frozen in the floorplan scripts as fixed numbers (run P11).
@@ -46,6 +51,9 @@ The top's timing ECO routes only the nets that it changes and keeps every other 
 A stage is redone only when the content of its inputs changes (run P9).
 
 Weaknesses that remain are listed where they belong:
+- release 1.1's ECO placed new cells in the full strip around the register file, where legalization moved them by 46 um on average, so its placement estimates read the new nets up to 1.5 ns optimistic and a second repair on the extracted wires was needed; its worst path is a released reset path into the sequencer's counts whose net the patch loads, at +0.027 ns at slow (runs P15 and P16);
+- the ECO's scripts repeat parts of the release's timing ECO and detailed route (keeping the routed wires through extraction, comparing each net's pins, listing the rerouted wires), because the release's scripts stay as they were so that `make` rebuilds release 1.0 unchanged;
+- the bench cannot see a first tag sent for a masked slot while its valid tag is low, since the lane stores nothing without the valid tag (`eco/mask/faults/README.rst`);
 - the mutants that no test reaches, with their reasons, in `tb/README.rst`;
 - the faults found in the plan and in the first sign-off runs, in `doc/design_review.rst`;
 - the gate-level scan and reset simulations run without delays and check no timing, and the reset check covers one power-up case (`tb/README.rst`);
@@ -75,6 +83,20 @@ From an empty `build/` it took 74 minutes on 8 threads in run P6 and 125 minutes
 Closed in this release: the outline goals, the frozen outline, the flow's correlation with sign-off, the ECO on the routed database, stages redone by content, flat timing with port budgets, the directed tests for the bench's survivors, the worst-path excerpts (`runs/paths/`) and the hand-off views.
 Open: the weaknesses listed under State.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with the transmit channel mask: MASK0 and MASK1 keep chosen channels idle through a firing (Tethys-TXPWM interface, Registers).
+It holds the patch `eco/mask/mask.patch` on release 1.0's RTL, bench, model and cases, which `make` applies to a copy of the checkout, the ECO stages in `flow/txpwm_mask/`, which copy the changed registers' fan-in cones into release 1.0's routed top and route only the changed nets, and the sign-off configuration `signoff/txpwm_mask.toml` with its frozen table and ECO targets.
+Release 1.0's files are unchanged, so `make` still rebuilds and signs off release 1.0.
+The ECO was made in run P15 and signed off in run P16 at commit 9a44522, with the open item above; the picture `runs/pictures/txpwm_mask_routed.png` marks the cells it added.
+The release notes give its figures, and `doc/integration.rst` (Release 1.1) what changes for the chip team.
+
+```
+make mask-final   # the patched copy, its synthesis, the functional patch and the ECO'd top with its views
+make signoff      # release 1.0 at both levels, then the ECO'd top's signoff run and own checks
+make handoff      # also build/handoff/txpwm_mask/, the ECO'd top's views
+```
+
 ## RTL freeze
 
 The RTL is frozen at commit 54dcaf0.
@@ -96,10 +118,11 @@ The derivation is in the specification (Floorplan).
 |---|---|
 | `doc/` | specification, interface, integration notes, release notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
+| `eco/` | release 1.1's patch on release 1.0's sources, and faults in the mask logic |
 | `tb/` | self-checking testbench, its test plan, the ready-time proof and the gate-level scan and reset simulations |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | synthesis settings and the own openroad stages of both levels |
+| `flow/` | synthesis settings and the own openroad stages of both levels and of the ECO (`flow/txpwm_mask/`) |
 | `scripts/` | CI, sign-off and hand-off scripts, the own checks of targets that `signoff` does not measure, census and path excerpts, layout picture |
 | `signoff/` | sign-off configuration of each level, with the locked limits and the open items |
 | `runs/` | table of runs, run records, pictures and report excerpts |
@@ -114,7 +137,7 @@ The project needs the tools of this machine's EDA installation: the `signoff` co
 make ci
 ```
 
-This runs `scripts/ci.sh`: `signoff run --only lock,design,bench,mutants,coverage` on both levels, the reference model's own tests, the ready-time proof (`make formal`), the tile's flow through detailed placement with its constraint, placement and supply checks (`make ci-place`), the floorplan and scan check with its test on spoiled databases, the placed stage balance, and `signoff run --early` on the placed tile and on the synthesized top.
+This runs `scripts/ci.sh`: `signoff run --only lock,design,bench,mutants,coverage` on both levels and on release 1.1's patched copy (`signoff/txpwm_mask.toml`), the reference model's own tests of both releases, the ready-time proof (`make formal`), the tile's flow through detailed placement with its constraint, placement and supply checks (`make ci-place`), the floorplan and scan check with its test on spoiled databases, the placed stage balance, and `signoff run --early` on the placed tile and on the synthesized top.
 `.ci/run` installs what it needs and calls it.
 
 ## Building
@@ -126,7 +149,9 @@ This runs `scripts/ci.sh`: `signoff run --only lock,design,bench,mutants,coverag
 | `make tile-abstract` | tile LEF and Liberty at three corners, from the routed tile |
 | `make top-place` | top from RTL to `build/txpwm/3_dpl.odb` |
 | `make top-final` | top through clock tree, routing and the timing ECO to `build/txpwm/6_final.odb` and `6_final.gds` |
-| `make signoff` | layouts and views of both levels brought up to date, then `signoff run` at each level and the own checks (`scripts/signoff.sh`); `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
+| `make signoff` | layouts and views of both levels and of the ECO'd top brought up to date, then `signoff run` at each and the own checks (`scripts/signoff.sh`); `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
+| `make mask-final` | release 1.1: the patched copy, its synthesis, the functional patch and the ECO'd top to `build/txpwm_mask/6_final.odb`, `6_final.gds` and its views |
+| `make mask-picture` | picture of the routed ECO'd top with the added cells marked |
 | `make handoff` | runs `scripts/handoff.sh` on the current build; it rebuilds no stage |
 | `make stamps` | once, on a build made before stamps existed: records its targets as built from this checkout without running a stage |
 | `make formal` | the ready-time proof in `tb/formal/` |
