@@ -125,7 +125,7 @@ for name, check in report["checks"].items():
     if check["status"] in ("pass", "n/a"):
         continue
     items = [item for item in check.get("items", []) if item.get("status") not in ("pass", "n/a")]
-    if check["status"] != "fail" or not items or any(not item.get("pending") for item in items):
+    if check["status"] != "open" or not items or any(not item.get("pending") for item in items):
         failed.append(name)
     open_items += [f"{level}:{name}:{item['name']}  {item['text']}: {item.get('pending')}" for item in items]
 if failed:
@@ -149,7 +149,7 @@ if problems:
 print(f"PASS {level}: verdict {report['verdict']}, all {compared} inputs as sign-off read them"
       + (f", {len(open_items)} items open in signoff/pending" if open_items else ""))
 EOF
-    grep -qE "^SIGNOFF (PASS|OPEN) $level:" "$signoff/signoff_$level.log" ||
+    grep -qE "^SIGNOFF (PASS $level:|OPEN $level )" "$signoff/signoff_$level.log" ||
         fail "signoff-log-$level" "$signoff/signoff_$level.log has no SIGNOFF PASS or OPEN line"
     grep -q "^PASS signoff_$level " "$signoff/summary.txt" || fail "summary-$level" "$signoff/summary.txt does not pass signoff_$level"
 done
