@@ -79,3 +79,11 @@ Not checked
 
 The bound on rerouted nets was derived for released nets, and sign-off's figure counts every net routed anew, so the goal is missed by construction of its bound; the bound stays as it was set.
 The release bars (``--release``) were not applied to the ECO'd top, since an open item fails them.
+
+Hand-off
+--------
+
+``make handoff`` from a clean checkout of commit d074934 on P16's build wrote the views of all three levels and ended ``HANDOFF PASS`` in 88 s.
+Its timing of the ECO'd top's views in plain sta matched sign-off's paths within 5 ps, and the ECO'd top's folder holds ``open_items.txt`` with the open goal.
+The first hand-off of this run stopped on the ECO'd top, because the script did not yet take the open check status and verdict line as sign-off writes them, and the fix is in that commit.
+``scripts/test_handoff.sh`` then caught every spoiled case, the new one with an open item off the pending list among them.

@@ -88,7 +88,7 @@ Open: the weaknesses listed under State.
 Release 1.1 is release 1.0 with the transmit channel mask: MASK0 and MASK1 keep chosen channels idle through a firing (Tethys-TXPWM interface, Registers).
 It holds the patch `eco/mask/mask.patch` on release 1.0's RTL, bench, model and cases, which `make` applies to a copy of the checkout, the ECO stages in `flow/txpwm_mask/`, which copy the changed registers' fan-in cones into release 1.0's routed top and route only the changed nets, and the sign-off configuration `signoff/txpwm_mask.toml` with its frozen table and ECO targets.
 Release 1.0's files are unchanged, so `make` still rebuilds and signs off release 1.0.
-The ECO was made in run P15 and signed off in run P16 at commit 9a44522, with the open item above; the picture `runs/pictures/txpwm_mask_routed.png` marks the cells it added.
+The ECO was made in run P15 and signed off in run P16 at commit 9a44522, with the open item above, and `make handoff` handed off all three levels (commit d074934, `HANDOFF PASS`, the open item in the ECO'd top's `open_items.txt`); the picture `runs/pictures/txpwm_mask_routed.png` marks the cells it added.
 The release notes give its figures, and `doc/integration.rst` (Release 1.1) what changes for the chip team.
 
 ```
