@@ -51,3 +51,11 @@ Runs
    * - 10
      - met in the flow's extracted timing: slow setup +0.027 ns, fast hold +0.048 ns; 0 DRC and 0 antenna nets in the router's check
      - the ECO'd top of release 1.1
+
+Clock and scan
+--------------
+
+The four new leaf buffers (``sg13g2_buf_16``, the master of the register file's leaves) drive 8 mask flops each, from branches that then drive 5 to 7 loads.
+The detailed route's antenna repair put two diodes on the net of ``eco_mask_clock_leaf_3`` as well, so that net has 10 pins, and sign-off's fanout check passed on it.
+At the end of run 10 the new flops' clock arrives at 2.588 to 2.807 ns at slow and 1.006 to 1.106 ns at fast, within the register file's 2.584 to 2.823 ns at slow, and at fast within its 1.021 to 1.134 ns but for the earliest leaf, 15 ps ahead.
+The 32 flops were stitched in after the nearest flops of the clk chains, which made chain 17 748 flops long (727 before) and chain 18 737 (726 before).
