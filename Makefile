@@ -432,6 +432,19 @@ define mask_restore
 endef
 MASK_CLOCKED := flow/txpwm_mask/stage_folder.sh $(TOP_CLOCKED)
 
+# Route a stage's changed nets with the released wires held, in the stage folder
+# $(1) stage to route
+define mask_held
+	@mkdir -p $(MASK)/logs $(MASK)/reports
+	bash flow/txpwm_mask/stage_folder.sh
+	start=$$(date +%s); \
+	cd $(MASK_STAGE) && env $($@_SETTINGS) NUM_CORES=$(NUM_CORES) HELD_INPUT=build/txpwm/$(1).odb \
+	  HELD_OUTPUT=build/txpwm/$(basename $(notdir $@)).odb HELD_WORK=build/txpwm/held_$(basename $(notdir $@)) \
+	  bash flow/txpwm_mask/held_route.sh 2>&1 | tee build/txpwm/logs/$(basename $(notdir $@)).log && \
+	echo "FIGURE $(basename $(notdir $@)) run time: $$(( $$(date +%s) - start )) s" | tee -a build/txpwm/logs/$(basename $(notdir $@)).log
+	$(keep_stamp)
+endef
+
 $(call stamp,$(MASK)/5_eco_grt.odb,$(MASK)/patch.json,flow/txpwm_mask/eco.tcl flow/txpwm_mask/eco_procs.tcl \
   flow/common/scan.tcl flow/common/congestion.tcl $(TOP)/6_final.odb $(foreach corner,$(CORNERS),$(TOP)/6_final_$(corner).spef) \
   $(TOP)/6_final.v $(MASK_CLOCKED),$(TOP_SETTINGS) ECO_START=../txpwm/6_final.odb ECO_PATCH=build/txpwm/patch.json \
@@ -439,10 +452,12 @@ $(call stamp,$(MASK)/5_eco_grt.odb,$(MASK)/patch.json,flow/txpwm_mask/eco.tcl fl
 $(MASK)/5_eco_grt.odb:
 	$(call mask_stage,flow/txpwm_mask/eco.tcl)
 
-$(call stamp,$(MASK)/5_eco_route.odb,$(MASK)/5_eco_grt.odb,flow/common/detail_route.tcl $(MASK_CLOCKED), \
-  $(TOP_SETTINGS) ROUTE_SOURCE=5_eco_grt ROUTE_TARGET=5_eco_route)
+# Route the changed nets with the released wires held, and free in rounds the held nets that stop the route
+MASK_HELD := flow/txpwm_mask/held_route.sh flow/txpwm_mask/held_route.tcl flow/txpwm_mask/restore_def.py \
+  flow/txpwm_mask/wire_patches.py
+$(call stamp,$(MASK)/5_eco_route.odb,$(MASK)/5_eco_grt.odb,$(MASK_HELD) $(MASK_CLOCKED),$(TOP_SETTINGS))
 $(MASK)/5_eco_route.odb:
-	$(call mask_stage,flow/common/detail_route.tcl)
+	$(call mask_held,5_eco_grt)
 
 # The router rips up released nets beside the new ones; most of their released wires still fit
 MASK_RESTORE := flow/txpwm_mask/restore_wires.sh flow/txpwm_mask/restore_wires.tcl flow/txpwm_mask/restore_def.py

@@ -28,12 +28,15 @@ echo "== reference model"
 python3 model/test_model.py | tee "$out/model.log"
 tail -1 "$out/model.log" | grep -q '^PASS$' || { echo "CI FAIL: reference model"; exit 1; }
 
-# check the functional patch and the released wire splice of the mask ECO on small inputs, refusals included
+# check the functional patch, the released wire splice and the wire patch list of the mask ECO on small inputs,
+# refusals included
 echo "== functional patch script"
 bash flow/txpwm_mask/test_cone_patch.sh | tee "$out/cone_patch_test.log"
 tail -1 "$out/cone_patch_test.log" | grep -q '^PASS all checks$' || { echo "CI FAIL: functional patch script"; exit 1; }
 bash flow/txpwm_mask/test_restore_def.sh | tee "$out/restore_def_test.log"
 tail -1 "$out/restore_def_test.log" | grep -q '^PASS all checks$' || { echo "CI FAIL: released wire splice"; exit 1; }
+bash flow/txpwm_mask/test_wire_patches.sh | tee "$out/wire_patches_test.log"
+tail -1 "$out/wire_patches_test.log" | grep -q '^PASS all checks$' || { echo "CI FAIL: wire patch list"; exit 1; }
 
 # prove the level search's ready time, and see the proof fail without its pulse-width assumption
 echo "== formal proof"

@@ -2,7 +2,8 @@
 """Released wires back into a routed DEF
 
 Writes the routed DEF with the NETS entry of each listed net taken from the start's DEF, whose wires are the
-released ones. A net whose pins differ between the two files is refused.
+released ones. A net whose pins differ between the two files is refused. With --drop-special, the listed nets
+also leave the routed DEF's SPECIALNETS section, where a route that held their wires had put them.
 """
 
 import argparse
@@ -10,11 +11,11 @@ import re
 import sys
 
 
-def net_entries(text, path):
-    start = re.search(r"^NETS (\d+) ;\n", text, re.M)
-    end = re.search(r"^END NETS\n", text, re.M)
+def net_entries(text, path, section="NETS"):
+    start = re.search(rf"^{section} (\d+) ;\n", text, re.M)
+    end = re.search(rf"^END {section}\n", text, re.M)
     if not start or not end:
-        raise SystemExit(f"restore_def: {path} has no NETS section")
+        raise SystemExit(f"restore_def: {path} has no {section} section")
     body = text[start.end():end.start()]
     entries = {}
     order = []
@@ -22,7 +23,8 @@ def net_entries(text, path):
         entries[match.group(1)] = match.group(0)
         order.append(match.group(1))
     if len(order) != int(start.group(1)):
-        raise SystemExit(f"restore_def: {path} lists {start.group(1)} nets but holds {len(order)}")
+        kind = "special nets" if section == "SPECIALNETS" else "nets"
+        raise SystemExit(f"restore_def: {path} lists {start.group(1)} {kind} but holds {len(order)}")
     return start, end, entries, order
 
 
@@ -37,6 +39,8 @@ def main():
     parser.add_argument("--routed", required=True)
     parser.add_argument("--nets", required=True, help="file of net names, one a line")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--drop-special", action="store_true",
+                        help="take the listed nets out of the routed DEF's SPECIALNETS section")
     args = parser.parse_args()
 
     start_text = open(args.start).read()
@@ -55,6 +59,18 @@ def main():
 
     body = "".join(routed_entries[name] for name in order)
     text = routed_text[:begin.end()] + body + routed_text[end.start():]
+
+    # Take the held nets out of the special nets, each of which must be there
+    if args.drop_special:
+        special_begin, special_end, special_entries, special_order = net_entries(text, args.routed, "SPECIALNETS")
+        missing = [name for name in names if name not in special_entries]
+        if missing:
+            raise SystemExit(f"restore_def: net {missing[0]} is not a special net in {args.routed}")
+        dropped = set(names)
+        kept = [name for name in special_order if name not in dropped]
+        body = "".join(special_entries[name] for name in kept)
+        text = (text[:special_begin.start()] + f"SPECIALNETS {len(kept)} ;\n" + body
+                + text[special_end.start():])
     with open(args.output, "w") as handle:
         handle.write(text)
     print(f"restore_def: {len(names)} nets given their start wires in {args.output}", flush=True)

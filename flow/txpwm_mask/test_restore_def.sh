@@ -71,6 +71,46 @@ else
   fail "refused for another reason"
 fi
 
+# With --drop-special, take a net that a held route made special out of SPECIALNETS and give it its start wire
+echo "== held net a given back from the special nets"
+awk '/^NETS 3 ;/ { print "SPECIALNETS 2 ;"; print "- VDD ( * VDD ) + USE POWER ;"; \
+  print "- a ( u1 Y ) ( u2 A ) + USE SIGNAL"; print "  + FIXED Metal2 200 ( 100 200 ) ( 100 900 ) ;"; \
+  print "END SPECIALNETS" } { print }' "$work/routed.def" > "$work/held.def"
+run_held() {
+  python3 "$here/restore_def.py" --start "$work/start.def" --routed "$1" --nets "$work/nets.txt" \
+    --output "$work/out.def" --drop-special
+}
+if run_held "$work/held.def" > "$work/held.log" 2>&1 && grep -q "^SPECIALNETS 1 ;" "$work/out.def" \
+    && ! grep -q "FIXED Metal2 200" "$work/out.def" && grep -q "ROUTED Metal2 ( 100 200 ) ( 100 900 )" "$work/out.def" \
+    && grep -q "^- VDD" "$work/out.def"; then
+  echo "pass: net a left the special nets with its start wire, VDD stayed"
+else
+  cat "$work/held.log"
+  fail "held net a given back"
+fi
+
+# Refuse a listed net that is not a special net
+echo "== listed net not special"
+if run_held "$work/routed.def" > "$work/notheld.log" 2>&1; then
+  fail "a net that is not special was taken out of the special nets"
+elif grep -q "no SPECIALNETS section" "$work/notheld.log"; then
+  echo "pass: refused"
+  cat "$work/notheld.log"
+else
+  cat "$work/notheld.log"
+  fail "refused for another reason"
+fi
+sed 's/^- a ( u1 Y ) ( u2 A ) + USE SIGNAL$/- b ( u2 Y ) ( u3 A ) + USE SIGNAL/' "$work/held.def" > "$work/other.def"
+if run_held "$work/other.def" > "$work/other.log" 2>&1; then
+  fail "net a was taken out of special nets that do not hold it"
+elif grep -q "net a is not a special net" "$work/other.log"; then
+  echo "pass: refused"
+  cat "$work/other.log"
+else
+  cat "$work/other.log"
+  fail "refused for another reason"
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL $failures checks"
   exit 1
