@@ -459,7 +459,7 @@ $(call stamp,$(MASK)/5_eco_route.odb,$(MASK)/5_eco_grt.odb,$(MASK_HELD) $(MASK_C
 $(MASK)/5_eco_route.odb:
 	$(call mask_held,5_eco_grt)
 
-# The router rips up released nets beside the new ones; most of their released wires still fit
+# The route moves some of the released nets that it freed; give back those whose released wires still fit
 MASK_RESTORE := flow/txpwm_mask/restore_wires.sh flow/txpwm_mask/restore_wires.tcl flow/txpwm_mask/restore_def.py
 $(call stamp,$(MASK)/5_eco.odb,$(MASK)/5_eco_route.odb,$(MASK_RESTORE) $(MASK_CLOCKED),$(TOP_SETTINGS))
 $(MASK)/5_eco.odb:

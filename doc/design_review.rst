@@ -118,14 +118,14 @@ Rows R1 to R8 come from the first review, rows S1 to S5 from the second, rows D1
      - The implementation sketch ANDed ``active`` with the mask bit. Both registers reset to 0, so a release 1.0 sequence (enable, then fire) would give every channel the idle code for the whole firing.
      - high
      - ``active`` is ANDed with the inverted mask bit.
-     - release 1.0's workload and vector runs, unchanged, pass on the patched RTL (sign-off ``bench`` of ``txpwm_mask``) and on its synthesized and ECO netlists (sign-off ``gatesim`` of ``txpwm_mask``, runs P16 and P18); fault ``mask_polarity``
+     - release 1.0's workload and vector runs, unchanged, pass on the patched RTL (sign-off ``bench`` of ``txpwm_mask``) and on its synthesized and ECO netlists (sign-off ``gatesim`` of ``txpwm_mask``, runs P16, P18 and P20); fault ``mask_polarity``
    * - M1-3
      - The top's tree has at most 8 sinks a leaf, the Liberty fanout limit. A mask flop hung on a register-file leaf that already drives 8 sinks makes it drive 9, and sign-off's electrical check fails on fanout. The register file has no clock gate to use instead.
      - medium
      - The ECO adds leaf buffers of 8 sinks, hung from branches with spare fanout and chosen for the arrival closest to the register file's leaves, and repairs hold on the new paths. They are listed under the ``[frozen]`` table's except with the new flops.
-     - sign-off ``electrical``, ``clocks`` and ``slack`` of ``txpwm_mask`` at both corners, and the own output skew and flat timing checks on the ECO'd top (runs P16 and P18)
+     - sign-off ``electrical``, ``clocks`` and ``slack`` of ``txpwm_mask`` at both corners, and the own output skew and flat timing checks on the ECO'd top (runs P16, P18 and P20)
    * - M1-4
      - Goals on cells added and nets rerouted set from the synthesized patch alone. The top's timing ECO of run P8 added 36 repair cells and its router moved 8 neighbouring nets that it had not changed, so such bounds would be missed and could only be met by loosening them later.
      - medium
      - Each bound is the functional patch's count plus written allowances for repair and hold cells, fanout buffers, antenna diodes and rerouted neighbours, set before the first ECO run (eco/mask/README.rst, ECO targets).
-     - sign-off ``goals`` of ``txpwm_mask`` (runs P16 and P18): the bounds on added, removed, resized and moved cells are met; the bound on rerouted nets, which left out the ECO's own new nets, is missed and listed in ``signoff/pending``
+     - sign-off ``goals`` of ``txpwm_mask`` (runs P16, P18 and P20): every bound is met in run P20, with 181 cells added and 320 nets routed anew against 324. The bound on rerouted nets left out the ECO's own new nets and was missed in runs P16 (1,062) and P18 (396); it was met, not loosened, once the route held the released wires (run P19)

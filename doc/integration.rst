@@ -63,9 +63,9 @@ Release 1.1
 
 Release 1.1 adds MASK0 at 0x014 and MASK1 at 0x018, the transmit channel mask (Tethys-TXPWM interface, Registers).
 It was made as an ECO on release 1.0's routed top, so the outline, the pins and their order, the supply pins, the obstructions, the tiles and the placement of every release 1.0 cell are unchanged.
-The abstract LEF written in run P17 holds release 1.0's pins and obstructions, and only the order of its entries differs (the supply pins come first), since the ECO's final database was read back from DEF.
+The abstract LEF written in run P20 holds release 1.0's pins and obstructions, and only the order of its entries differs (the supply pins come first), since the ECO's final database was read back from DEF.
 ``make handoff`` writes the ECO'd top's views to ``build/handoff/txpwm_mask/`` under the same file names as release 1.0's top (``txpwm.gds``, ``txpwm.lef``, ``txpwm_slow.lib`` and so on), since the block is still ``txpwm``, and the tile's views in ``build/handoff/txpwm_tile/`` serve both releases.
-Its ``open_items.txt`` lists the one sign-off item that is open for release 1.1, an ECO target on the count of rerouted nets that does not bear on the block's use.
+Its sign-off verdict is PASS, so it has no ``open_items.txt``.
 
 The ECO added 32 scan flops, which stand in one segment of the top's ``clk`` chain 18.
 Take that chain's length in release 1.1 from this table, and the others from Scan.
@@ -80,7 +80,7 @@ Take that chain's length in release 1.1 from this table, and the others from Sca
      - 726 flops
      - 758 flops
 
-The figures of release 1.1 below come from run P18, which signed off the ECO'd top.
+The figures of release 1.1 below come from run P20, which signed off the ECO'd top.
 Where a figure is not in this table, release 1.0's holds for release 1.1 too, because the ECO kept the clock tree, the ports and the output registers.
 
 .. list-table::
@@ -88,16 +88,16 @@ Where a figure is not in this table, release 1.0's holds for release 1.1 too, be
 
    * - Figure
      - Release 1.0 (P13)
-     - Release 1.1 (P18)
+     - Release 1.1 (P20)
    * - Setup slack at the slow corner, both modes
      - +0.228 ns
-     - +0.240 ns
+     - +0.232 ns
    * - Hold slack at the fast corner, both modes
      - +0.050 ns
-     - +0.054 ns
+     - +0.050 ns
    * - Output skew across the 608 output registers at slow, typical and fast
      - 0.183, 0.167, 0.149 ns
-     - 0.192, 0.167, 0.149 ns
+     - 0.190, 0.167, 0.149 ns
    * - Power at the bench's workload
      - 105.2 mW
      - 105.8 mW
@@ -106,7 +106,7 @@ Where a figure is not in this table, release 1.0's holds for release 1.1 too, be
      - 0.21%
    * - Flat timing across the tiles, port budgets included
      - met
-     - met: +0.195 ns setup at slow, +0.054 ns hold at fast, +0.059 ns hold into the tiles at fast
+     - met: +0.195 ns setup at slow, +0.050 ns hold at fast, +0.055 ns hold into the tiles at fast
 
 Placement and routing
 ---------------------

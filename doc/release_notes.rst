@@ -7,11 +7,10 @@ Release 1.1
 Release 1.1 adds the transmit channel mask, MASK0 and MASK1 (Tethys-TXPWM interface, Registers), to release 1.0.
 A masked channel sends the idle code through a firing, so its driver stays idle, while every other channel sends exactly the codes of release 1.0 and the firing's timing and status are unchanged.
 The change was made as an ECO on release 1.0's routed top of run P13: the tiles, the outline, the pins, the placement of every released cell and the clock tree are kept.
-The ECO was first made in run P15 and signed off in run P16. Run P17 made it again with patch logic written against release 1.0's nets, and run P18, a ``make signoff`` on the checkout of commit d2d2e3e with P17's build kept, signed it off; the figures below are run P18's.
+The ECO was first made in run P15 and signed off in run P16, with one of its own targets missed. Run P17 made it again with patch logic written against release 1.0's nets, and run P19 routed it with the released wires held. Run P20, a ``make signoff`` on the checkout of commit b84e37b with P19's build kept, signed it off in full and ended ``SIGN-OFF PASS``; the figures below are run P20's.
 
-Release 1.1 is not signed off in full.
-Every check of the ECO'd top's sign-off run passes but one of its own ECO targets: the number of rerouted nets, whose bound of 324 counted only the released nets, while sign-off counts every net routed anew, the ECO's own new nets among them (396 in run P18, 1,062 in run P16).
-The item stands in ``signoff/pending``, so the run ends SIGNOFF OPEN for the ECO'd top, and ``make handoff`` hands the ECO'd top off with the item in its ``open_items.txt``.
+Every check of the ECO'd top's sign-off run passes, its own ECO targets included: 181 cells added against a bound of 426, none removed, resized or moved, and 320 nets routed anew against a bound of 324 (396 in run P18, 1,062 in run P16).
+``make handoff`` hands the ECO'd top off with the same views as release 1.0's top.
 
 .. list-table::
    :header-rows: 1
@@ -34,24 +33,27 @@ The item stands in ``signoff/pending``, so the run ends SIGNOFF OPEN for the ECO
 .. list-table::
    :header-rows: 1
 
-   * - Figure of run P18
+   * - Figure of run P20
      - Release 1.0 top (P13)
      - Release 1.1 top
    * - Setup slack at the slow corner
      - +0.228 ns
-     - +0.240 ns
+     - +0.232 ns
    * - Hold slack at the fast corner
      - +0.050 ns
-     - +0.054 ns
+     - +0.050 ns
    * - Cells added, removed, moved, resized by the ECO
      -
-     - 181 and 70 antenna diodes, 0, 0, 0
+     - 181 and 166 antenna diodes, 0, 0, 0
+   * - Nets routed anew by the ECO
+     -
+     - 320
    * - Scan chain 18
      - 726 flops
      - 758 flops
    * - Output skew at slow, typical, fast
      - 0.183, 0.167, 0.149 ns
-     - 0.192, 0.167, 0.149 ns
+     - 0.190, 0.167, 0.149 ns
    * - Static IR drop
      - 0.21%
      - 0.21%
@@ -62,9 +64,10 @@ The item stands in ``signoff/pending``, so the run ends SIGNOFF OPEN for the ECO
      - clean
      - clean
 
-Flat timing across the tiles, port budgets included, passes in both modes at the slow and fast corners on the ECO'd top too (run P18), with +0.195 ns setup at slow and +0.054 ns hold at fast between registers and +0.059 ns hold into the tiles at fast.
+Flat timing across the tiles, port budgets included, passes in both modes at the slow and fast corners on the ECO'd top too (run P20), with +0.195 ns setup at slow and +0.050 ns hold at fast between registers and +0.055 ns hold into the tiles at fast.
 The known limits of release 1.0 hold for release 1.1 too.
-The new flops' clock leaves hang from four branches of the register file's tree, and every released cell was held while the new paths were repaired, so no released cell was moved or resized. The detailed route moved 163 released nets beside the new ones, and 51 of them got their released wires back.
+The new flops' clock leaves hang from four branches of the register file's tree, and every released cell was held while the new paths were repaired, so no released cell was moved or resized. The detailed route held every released wire but those of 47 nets that it freed in five rounds; it moved 45 of them, and 10 got their released wires back (run P19).
+The 32 new flops take their scan enable straight from the ``scan_en`` port net across the register file, and that net carries 134 of the ECO's 166 antenna diodes.
 
 Release 1.0
 -----------

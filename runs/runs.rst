@@ -299,3 +299,27 @@ The record of each run is in the file that the last column names.
      - as P13; ECO'd top as P17
      - as P13; ECO'd top as P17
      - ``p18_release_1_1.rst``
+   * - P19
+     - b84e37b
+     - ECO'd top
+     - release 1.1's ECO routed again with the released wires held: six trials, then the stage in five rounds with 47 held nets freed; 320 rerouted nets against 324 (``--only frozen,goals``)
+     - +0.232 (flow, slow; new paths +0.288)
+     - 0
+     - +0.050 (flow, fast; new paths +0.194)
+     - 0
+     - 0 (router and import check); 42, then 7, at the import in trials 5 and 6
+     - 12,665 logic cells; 347 added (181 without antenna diodes), 0 removed
+     - 51.3% of rows
+     - ``p19_mask_eco_held_route.rst``
+   * - P20
+     - b84e37b
+     - all
+     - ``make signoff`` on P19's build: all three levels SIGNOFF PASS (the ECO'd top's 320 rerouted nets within 324), own checks of both tops pass, ``SIGN-OFF PASS``; ``make handoff`` passes
+     - +0.195 (tile), +0.228 (top), +0.232 (ECO'd top)
+     - 0
+     - +0.047 (tile), +0.050 (top), +0.050 (ECO'd top)
+     - 0
+     - 0
+     - as P13; ECO'd top as P19
+     - as P13; ECO'd top as P19
+     - ``p20_release_1_1.rst``

@@ -15,19 +15,19 @@ txpwm,synth_cells,13444
 txpwm,timed_endpoints,16199
 txpwm,wire_length_um,1.55668e+06
 txpwm_mask,bench_intervals_per_cycle,8
-txpwm_mask,cell_area_um2,398872
+txpwm_mask,cell_area_um2,399395
 txpwm_mask,channel_intervals_per_ns,1.08006
 txpwm_mask,core_area_um2,3.55838e+06
 txpwm_mask,die_area_um2,3.59248e+06
-txpwm_mask,excepted_endpoints,3980
+txpwm_mask,excepted_endpoints,3984
 txpwm_mask,exceptions,16
-txpwm_mask,hold_slack_ns,0.053561
+txpwm_mask,hold_slack_ns,0.050238
 txpwm_mask,max_delays_ns,47.407
 txpwm_mask,period_ns,7.407
-txpwm_mask,power_mw,105.8
-txpwm_mask,setup_slack_ns,0.239958
+txpwm_mask,power_mw,105.784
+txpwm_mask,setup_slack_ns,0.232068
 txpwm_mask,synth_cells,13745
-txpwm_mask,timed_endpoints,16332
+txpwm_mask,timed_endpoints,16334
 txpwm_mask,wire_length_um,1.61636e+06
 txpwm_tile,bench_intervals_per_cycle,8
 txpwm_tile,cell_area_um2,298044

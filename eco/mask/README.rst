@@ -88,12 +88,13 @@ The bound on removed cells counts three antenna diodes that the first version of
 Each guarded the D pin of a tag register that the patch rewires, and their gaps in the diode numbering crashed the detailed route's antenna repair, so the patch now moves them to the new net of that pin (run P15) and removes 78 cells.
 The bound on rerouted nets was derived from the released nets alone, but sign-off's figure counts every net routed anew against the start, the ECO's new nets among them.
 Run P15 measured 1,062 with the patch taken from the patched RTL's synthesis.
-Run P18 measured 396 with the patch logic, which adds 181 nets and changes the pins of 99 released ones, and with the released wires given back wherever they still fit, and the miss stands in ``signoff/pending``.
+Run P18 measured 396 with the patch logic, which adds 181 nets and changes the pins of 99 released ones, and with the released wires given back wherever they still fit.
+Run P19 routed the changed nets with every other released wire held, freeing only the 47 held nets that the router's remaining violations named, and run P20 measured 320, within the bound, which was not changed.
 
 Results
 -------
 
-Run P15 made the first ECO and run P16 signed it off. Run P17 made the ECO with the patch logic, and run P18 signed it off with ``make signoff``.
+Run P15 made the first ECO and run P16 signed it off. Run P17 made the ECO with the patch logic, and run P18 signed it off with ``make signoff``, one target open. Run P19 routed it with the released wires held, and run P20 signed it off in full.
 
 .. list-table::
    :header-rows: 1
@@ -102,15 +103,19 @@ Run P15 made the first ECO and run P16 signed it off. Run P17 made the ECO with 
      - Bound
      - Run P15
      - Run P18
+     - Run P20
    * - cells_added
      - 426
      - 410
      - 181 (129 patch cells, 32 flops, 4 clock leaves, 15 repair buffers, 1 scan hold cell); the ECO also added 70 antenna diodes, which the frozen check leaves out
+     - 181, as in run P18; the ECO also added 166 antenna diodes, 134 of them on ``scan_en``
    * - cells_removed
      - 81
      - 78
      - 0
+     - 0
    * - cells_resized
+     - 0
      - 0
      - 0
      - 0
@@ -118,7 +123,9 @@ Run P15 made the first ECO and run P16 signed it off. Run P17 made the ECO with 
      - 0
      - 0
      - 0
+     - 0
    * - nets_rerouted
      - 324
      - 1,062 (open)
      - 396 (open)
+     - 320

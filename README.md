@@ -12,20 +12,20 @@ The picture shows the routed top level of run P13: the waveform and carrier SRAM
 ## Targets and results
 
 Figures of the tile and of release 1.0's top come from run P13: `make signoff` from a clean checkout of commit 7996fa1 (RTL frozen at 54dcaf0) with the build of run P12 kept, which redid both levels' stages from routing on, ran `signoff run` at both levels (SIGNOFF PASS at each, the outline goals included) and the own checks on the same build, and ended `SIGN-OFF PASS`.
-Figures of release 1.1's ECO'd top come from run P18, `make signoff` on the checkout of commit d2d2e3e with the build of run P17 kept, which signed off the ECO'd top (SIGNOFF OPEN on one ECO target, below) and ran the own checks on it.
+Figures of release 1.1's ECO'd top come from run P20, `make signoff` on the checkout of commit b84e37b with the build of run P19 kept, which signed off the ECO'd top (SIGNOFF PASS, its ECO targets included), ran the own checks on it and ended `SIGN-OFF PASS`.
 Timing is sign-off's, with extracted parasitics, 5% OCV and the kit's slow (1.08 V, 125 C) and fast corners.
 Run records are in `runs/`.
 
 | Target | Specification | Tile | Top | ECO'd top, release 1.1 | Source |
 |---|---|---|---|---|---|
-| Core clock at the slow corner, with OCV | 7.407 ns (135 MHz) | +0.195 ns setup slack | +0.228 ns setup slack | +0.240 ns setup slack | `signoff` slack, both modes |
-| Hold at the fast corner | met | +0.047 ns | +0.050 ns | +0.054 ns | `signoff` slack |
-| Flat timing across the tiles, port budgets included | met | | met at slow and fast in `func` and `shift`: +0.195 ns setup at slow and +0.050 ns hold at fast between registers, +0.054 ns hold into and +0.170 ns out of the tiles at fast, ports at least +0.337 ns setup (`scan_out`, slow) and +0.054 ns hold (`scan_in`, fast) | met at slow and fast in `func` and `shift`: +0.195 ns setup at slow and +0.054 ns hold at fast between registers, +0.059 ns hold into and +0.170 ns out of the tiles at fast, ports at least +0.322 ns setup (`scan_out`, slow) and +0.059 ns hold (`scan_in`, fast) | `scripts/flat_timing.sh` |
+| Core clock at the slow corner, with OCV | 7.407 ns (135 MHz) | +0.195 ns setup slack | +0.228 ns setup slack | +0.232 ns setup slack | `signoff` slack, both modes |
+| Hold at the fast corner | met | +0.047 ns | +0.050 ns | +0.050 ns | `signoff` slack |
+| Flat timing across the tiles, port budgets included | met | | met at slow and fast in `func` and `shift`: +0.195 ns setup at slow and +0.050 ns hold at fast between registers, +0.054 ns hold into and +0.170 ns out of the tiles at fast, ports at least +0.337 ns setup (`scan_out`, slow) and +0.054 ns hold (`scan_in`, fast) | met at slow and fast in `func` and `shift`: +0.195 ns setup at slow and +0.050 ns hold at fast between registers, +0.055 ns hold into and +0.170 ns out of the tiles at fast, ports at least +0.328 ns setup (`scan_out`, slow) and +0.055 ns hold (`scan_in`, fast) | `scripts/flat_timing.sh` |
 | Throughput | 8 intervals per cycle, 1.08 G channel-intervals per second | | 8.000 intervals per cycle, 1.080 G per second | 8.000 intervals per cycle | bench run `test=workload` |
 | Latency, read-address register to block output register | at most 16 cycles, identical for every channel and interval | | 10 cycles for all 608 output bits, traced in the final netlists | 10 cycles for all 608 output bits | `scripts/latency.tcl` |
-| Stage balance, routed | every lane stage 60% to 100% of the period | 75.0% to 89.1% | SRAM read 90.4%, tile crossings 15.6% and 23.1% (listed apart) | SRAM read 90.4%, tile crossings 15.8% and 23.1% | `scripts/stage_balance.tcl` |
+| Stage balance, routed | every lane stage 60% to 100% of the period | 75.0% to 89.1% | SRAM read 90.4%, tile crossings 15.6% and 23.1% (listed apart) | SRAM read 90.4%, tile crossings 15.9% and 23.1% | `scripts/stage_balance.tcl` |
 | Fanout of tile registers after routing | at most 32 sinks | at most 8 |  | | `scripts/routed_fanout.tcl` |
-| Output skew across the 608 output registers | at most 0.5 ns | | 0.183 ns slow, 0.167 ns typical, 0.149 ns fast | 0.192 ns slow, 0.167 ns typical, 0.149 ns fast | `scripts/output_skew.sh` |
+| Output skew across the 608 output registers | at most 0.5 ns | | 0.183 ns slow, 0.167 ns typical, 0.149 ns fast | 0.190 ns slow, 0.167 ns typical, 0.149 ns fast | `scripts/output_skew.sh` |
 | Tile utilization | 58% | 57.7% after routing |  | | `scripts/outline.tcl` |
 | Channels between tiles | at most 30 um | | 29.76 um | as release 1.0 (frozen) | `scripts/outline.tcl` |
 | Outline | about 2.5:1, long side east-west; die area at most 528,800 um2 (tile) and 3,592,500 um2 (top) | 724.80 x 729.54 um, 528,771 um2 | 2998.08 x 1198.26 um, 3,592,479 um2, 2.50:1 | as release 1.0 (frozen) | `scripts/outline.tcl`, `signoff` goals |
@@ -34,16 +34,15 @@ Run records are in `runs/`.
 | Scan | every chain shifts | 4 chains of 421 or 422 flops | 21 chains, the tile reset pipeline flop passes a 0 | 21 chains, chain 18 at 758 flops | `scripts/scan_flush.sh` |
 | Known outputs after reset | no control output unknown | | `tx_code`, PREADY, PSLVERR and PRDATA known | as release 1.0, and MASK0 and MASK1 read 0 | `scripts/reset_xcheck.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` coverage |
-| Cells | tile 34,800 and top 18,000 at most | 18,737 logic cells | 12,392 logic cells, 87,340 placed cells at both levels | 12,665 logic cells; the ECO added 181 cells and 70 antenna diodes and removed none | `signoff` size |
+| Cells | tile 34,800 and top 18,000 at most | 18,737 logic cells | 12,392 logic cells, 87,340 placed cells at both levels | 12,665 logic cells; the ECO added 181 cells and 166 antenna diodes and removed none, and routed 320 nets anew (at most 324) | `signoff` size |
 | Power at the workload | none set | 16.8 mW a tile | 105.2 mW, of which the four tiles take 67.3 mW | 105.8 mW | `signoff` power |
 
 ## State
 
 Release 1.0 is signed off: both levels pass a whole `signoff run` in both modes at every corner (run P13), and the own checks of the targets that the command does not measure pass on the same build.
 
-Release 1.1 is not signed off in full.
-Its ECO'd top passes every check of its `signoff run` (timing, electrical, DRC, LVS, equivalence with the patched RTL's netlist, the bench and its mask faults, the frozen layout and four of the five ECO targets) and every own check (run P18), but one ECO target is missed and stands in `signoff/pending`, so that run ends SIGNOFF OPEN and `make signoff` ends `SIGN-OFF OPEN`:
-- `nets_rerouted` is 396 against a bound of 324 (1,062 in run P16). The bound counted only the released nets that the ECO rewires (eco/mask/README.rst, ECO targets), but sign-off counts every net routed anew: the ECO's 181 new nets and the 99 released nets whose pins it changes already come to 280, and the detailed route moves 112 released nets to make room for the new wires whose released wires no longer fit (run P17).
+Release 1.1 is signed off: its ECO'd top passes a whole `signoff run` (timing, electrical, DRC, LVS, equivalence with the patched RTL's netlist, the bench and its mask faults, the frozen layout and all five ECO targets) and every own check (run P20).
+Its route holds every released wire that it can and frees, in rounds, only the released nets that the router's remaining violations name, so sign-off counts 320 nets routed anew against the bound of 324. The ECO's own report counts 319: its 181 new nets, the 99 released nets whose pins it changes, 38 released nets that the route moved and one that took an antenna diode (run P19).
 
 The flow's own timing is sign-off's: the stages read the Liberty that sign-off reads, and the final stage and the ECO extract one SPEF a corner as sign-off does, so the final databases of both levels read the same worst setup and hold slack in the flow and in sign-off (run P11).
 The outline is frozen in the floorplan scripts as fixed numbers (run P11).
@@ -51,8 +50,9 @@ The top's timing ECO routes only the nets that it changes and keeps every other 
 A stage is redone only when the content of its inputs changes (run P9).
 
 Weaknesses that remain are listed where they belong:
-- release 1.1's ECO places new cells in the full strip around the register file, where legalization moves them by 59 um on average; a route that holds every released wire did not converge at the new cells' pins, the wire restore needed all four rounds of its design rule check, and a second repair that changes nets could not be routed on the database that the restore reads back from DEF, since it holds no global routes (run P17);
-- the ECO's scripts repeat parts of the release's timing ECO and detailed route (keeping the routed wires through extraction, comparing each net's pins, listing the rerouted wires), because the release's scripts stay as they were so that `make` rebuilds release 1.0 unchanged;
+- release 1.1's ECO places new cells in the full strip around the register file, where legalization moves them by 59 um on average, and a second repair that changes nets could not be routed on the database that the restore reads back from DEF, since it holds no global routes (run P17);
+- release 1.1's held route takes five rounds of five to eight minutes, and its margin on rerouted nets is 4; the 32 new flops take their scan enable from the `scan_en` port net across the register file, whose route around the held wires carries 134 antenna diodes (run P19);
+- the ECO's scripts repeat parts of the release's timing ECO and detailed route (keeping the routed wires through extraction, comparing each net's pins, listing the rerouted wires, connecting the supplies after a DEF round trip), because the release's scripts stay as they were so that `make` rebuilds release 1.0 unchanged;
 - the bench cannot see a first tag sent for a masked slot while its valid tag is low, since the lane stores nothing without the valid tag (`eco/mask/faults/README.rst`);
 - the mutants that no test reaches, with their reasons, in `tb/README.rst`;
 - the faults found in the plan and in the first sign-off runs, in `doc/design_review.rst`;
@@ -86,9 +86,9 @@ Open: the weaknesses listed under State.
 ## Release 1.1
 
 Release 1.1 is release 1.0 with the transmit channel mask: MASK0 and MASK1 keep chosen channels idle through a firing (Tethys-TXPWM interface, Registers).
-It holds the patch `eco/mask/mask.patch` on release 1.0's RTL, bench, model and cases, which `make` applies to a copy of the checkout, the patch logic `eco/mask/mask_patch.sv` written against release 1.0's nets, the ECO stages in `flow/txpwm_mask/`, which add that logic to release 1.0's routed top, route the changed nets and give back the released wires that still fit, and the sign-off configuration `signoff/txpwm_mask.toml` with its frozen table and ECO targets.
+It holds the patch `eco/mask/mask.patch` on release 1.0's RTL, bench, model and cases, which `make` applies to a copy of the checkout, the patch logic `eco/mask/mask_patch.sv` written against release 1.0's nets, the ECO stages in `flow/txpwm_mask/`, which add that logic to release 1.0's routed top, route the changed nets with the released wires held and give back the wires of freed nets that still fit, and the sign-off configuration `signoff/txpwm_mask.toml` with its frozen table and ECO targets.
 Release 1.0's files are unchanged, so `make` still rebuilds and signs off release 1.0.
-The ECO was made in run P17 and signed off in run P18 at commit d2d2e3e, with the open item above, and `make handoff` handed off all three levels after it (`HANDOFF PASS`, the open item in the ECO'd top's `open_items.txt`); the picture `runs/pictures/txpwm_mask_routed.png` marks the cells it added.
+The ECO was made in run P19 and signed off in run P20 at commit b84e37b (`SIGN-OFF PASS`), and `make handoff` handed off all three levels after it (`HANDOFF PASS`); the picture `runs/pictures/txpwm_mask_routed.png` (run P19) marks the cells it added, antenna diodes included.
 The release notes give its figures, and `doc/integration.rst` (Release 1.1) what changes for the chip team.
 
 ```
