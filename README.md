@@ -90,6 +90,8 @@ It holds the patch `eco/mask/mask.patch` on release 1.0's RTL, bench, model and 
 Release 1.0's files are unchanged, so `make` still rebuilds and signs off release 1.0.
 The ECO was made in run P19 and signed off in run P20 at commit b84e37b (`SIGN-OFF PASS`), and `make handoff` handed off all three levels after it (`HANDOFF PASS`); the picture `runs/pictures/txpwm_mask_routed.png` (run P19) marks the cells it added, antenna diodes included.
 The release notes give its figures, and `doc/integration.rst` (Release 1.1) what changes for the chip team.
+The ECO's held route took 28 minutes on 8 threads in run P19, and the ECO'd top's `signoff run` 22 minutes in run P20.
+Open: no sign-off item; the weaknesses listed under State.
 
 ```
 make mask-final   # the patched copy, its synthesis, the functional patch and the ECO'd top with its views
