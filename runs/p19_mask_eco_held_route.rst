@@ -3,7 +3,7 @@ P19: the mask ECO routed with the released wires held
 
 Run P18 left one ECO target open: sign-off counted 396 rerouted nets against a bound of 324.
 The ECO's 181 new nets and the 99 released nets whose pins it changes come to 280, so the released nets that the route moves had to stay under 44; in P17 the release's route stage moved 163 of them, and 112 stayed moved after the restore.
-The runs below were made on commit c12fd2b's build of run P17 and on the scripts of commit b84e37b, with 6 or 8 threads each, on a machine shared with other jobs.
+The trials below ran scratch scripts and working copies of the new stage's scripts on the build of run P17 (commit c12fd2b), and the stage itself ran the scripts of commit b84e37b, with 6 or 8 threads each, on a machine shared with other jobs.
 The ECO stage up to ``5_eco_grt.odb`` (patch, placement, clock leaves, scan stitch, global route) was not changed, so every trial started from P17's ``5_eco_grt.odb``.
 The bounds of ``signoff/txpwm_mask.toml`` stayed as they were set before run P15.
 
