@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.407,
-      "target_ns": 7.407
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "pclk",
@@ -58,7 +58,7 @@
     "seconds": 40,
     "instance": null,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +period_ns=6.666",
       "+test=vectors +set=0 +seed=2",
       "+test=vectors +set=1 +seed=3",
       "+test=mask,findings +seed=4",
@@ -69,7 +69,8 @@
       "+test=resets +part=traffic +seed=9 +period_ns=12",
       "+test=resets +part=sweep +seed=10",
       "+test=random_resets +case=rand1 +seed=11",
-      "+test=random_resets +case=rand2 +seed=12"
+      "+test=random_resets +case=rand2 +seed=12",
+      "+test=apb,resets +part=sweep +seed=13 +period_ns=6.666"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,8 @@
 # Tethys-TXPWM top, functional mode
 
-# Clocks
-create_clock -name clk -period 7.407 [get_ports clk]
+# Clocks: clk at 150 MHz, release 3.0's speed grade (specification, Clocks); the cycle timing is that of 135 MHz
+set clk_period 6.666
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -46,9 +47,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports tx_code*]
 # Scan data at half a period of its chain's clock, pclk for chain 20 and clk for the others
 set core_scan_in [get_ports {scan_in[0:19]}]
 set core_scan_out [get_ports {scan_out[0:19]}]
-set_input_delay {*}$outside -max [expr {0.5 * 7.407}] $core_scan_in
+set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $core_scan_in
 set_input_delay {*}$outside -min 0.0 $core_scan_in
-set_output_delay {*}$outside -max [expr {0.5 * 7.407}] $core_scan_out
+set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] $core_scan_out
 set_output_delay {*}$outside -min 0.0 $core_scan_out
 set_input_delay {*}$apb_outside -max 10.0 [get_ports {scan_in[20]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[20]}]
@@ -60,17 +61,17 @@ set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set_input_delay {*}$apb_outside 0.0 [get_ports preset_n]
 # Bound rst_n and preset_n as asynchronous inputs. Each asserts at once and is released through a synchronizer,
 # so its arrival needs only a bound.
-set_max_delay 7.407 -ignore_clock_latency -from [get_ports {rst_n preset_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n preset_n}]
 # Drop removal on the asynchronous resets, whose release the synchronizers re-time.
 set_false_path -hold -from [get_ports {rst_n preset_n}]
 
 # APB bridge crossing
 # Bound clk to pclk paths by one clk period. The acknowledge passes a two-flop synchronizer, and the read data
 # and error held beside it settle within the bound, before the synchronized acknowledge selects them.
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Bound pclk to clk paths by one clk period. The request passes a two-flop synchronizer, and the held address,
 # data and direction settle within the bound, before the synchronized request selects them.
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Drop hold from clk to pclk, which has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Drop hold from pclk to clk, which has no meaning between asynchronous clocks.

@@ -1,7 +1,8 @@
 # Tethys-TXPWM tile, functional mode
 
-# Clock
-create_clock -name clk -period 7.407 [get_ports clk]
+# Clock: 150 MHz, release 3.0's speed grade (specification, Clocks); the cycle timing is that of 135 MHz
+set clk_period 6.666
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -27,7 +28,7 @@ set outside [at_mean_arrival clk]
 # Split each crossing stage of the top evenly. The tile registers in_* and cfg_min_pulse at its north edge and
 # drives code from its output registers at the south edge, so half a period on either side leaves the top its
 # wire through the interface or south strip and the tile its register at the pin.
-set half_period [expr {0.5 * 7.407}]
+set half_period [expr {0.5 * $clk_period}]
 
 # Lane inputs and configuration
 set_input_delay {*}$outside -max $half_period [get_ports {in_* cfg_*}]
@@ -47,6 +48,6 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 # Bound rst_n as an asynchronous input. It asserts at once and is released through the tile's reset pipeline,
 # so its arrival needs only a bound.
-set_max_delay 7.407 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Drop removal on rst_n, whose release the reset pipeline re-times.
 set_false_path -hold -from [get_ports rst_n]

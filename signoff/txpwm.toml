@@ -9,6 +9,25 @@ patience = 4
 figure = "power_mw"
 max = 100.0
 
+# Release 3.0's targets (specification, Clocks), set before its first 150 MHz run and never loosened. The locked
+# limits give 7.407 ns as the longest clk period; this speed grade closes at 6.666 ns (150.0 MHz).
+[[goal]]
+figure = "period_ns"
+max = 6.666
+
+# Throughput at 150 MHz: 8 channel-intervals a cycle, 1.20 G per second
+[[goal]]
+figure = "channel_intervals_per_ns_150"
+value = "bench_intervals_per_cycle / period_ns"
+min = 1.20
+
+# Energy per channel-interval at the workload, with the workload's activity recorded at 6.666 ns: at most release
+# 2.0's 83.92 pJ (90.635 mW x 7.407 ns / 8, run P26)
+[[goal]]
+figure = "energy_pj_per_interval"
+value = "power_mw * period_ns / bench_intervals_per_cycle"
+max = 83.92
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 

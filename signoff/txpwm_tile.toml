@@ -1,6 +1,12 @@
 include = "signoff/txpwm_tile.limits.toml"
 design = "designs/txpwm_tile.json"
 
+# Release 3.0's clock (specification, Clocks), set before its first 150 MHz run and never loosened. The locked
+# limits give 7.407 ns as the longest clk period; this speed grade closes at 6.666 ns (150.0 MHz).
+[[goal]]
+figure = "period_ns"
+max = 6.666
+
 # The SRAMs stand in the top, which the tile's bench simulates around it
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"

@@ -7,9 +7,10 @@ export DESIGN_NICKNAME = txpwm_tile
 export PLATFORM = ihp-sg13g2
 export WORK_HOME = $(ROOT)/build/txpwm_tile/orfs
 
-# Take every RTL file of the design; elaboration from the tile leaves the rest out
+# Take only the tile's own RTL files, as its design file lists them, so that a change to the top's RTL leaves
+# the tile's stages as they are
 export VERILOG_FILES = $(addprefix $(ROOT)/, \
-  $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(ROOT)/design.json))
+  $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(ROOT)/designs/txpwm_tile.json))
 export SDC_FILE = $(ROOT)/constraints/txpwm_tile_func.sdc
 
 # Synthesis
