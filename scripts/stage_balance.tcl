@@ -72,8 +72,8 @@ proc start_cells {pattern} {
     return $cells
 }
 
-# Return {percent depth start end} of the worst path into the given pins; percent counts the data path from
-# the launching clock pin plus the setup time, against the period
+# Return {percent depth start end slack} of the worst path into the given pins; percent counts the data path
+# from the launching clock pin plus the setup time, against the period, and slack is the path's own in ns
 proc worst_stage_path {from to} {
     set ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -endpoint_path_count 1]
     if {![llength $ends]} {
@@ -93,21 +93,28 @@ proc worst_stage_path {from to} {
     set finish [get_full_name [get_property $end endpoint]]
     set first_name [get_full_name [get_property [lindex $points 0] pin]]
     set end_time [expr {[$end data_arrival_time] + [$end margin]}]
+    set slack [expr {[$end slack] * 1e9}]
 
-    # Count from the launching clock pin, the first point, whose arrival holds the clock's network latency once
-    # clocks are propagated. Point properties are in ns, path ends in seconds.
-    set launch [expr {[get_property [lindex $points 0] arrival] * 1e-9}]
-
-    # Count an SRAM's read from its clock pin A_CLK, since its path starts at the data output
-    if {[regexp {^(.*)/A_DOUT\[\d+\]$} $first_name -> macro]} {
-        set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $macro]/A_CLK]
-        if {[llength $clock_pin] != 1} {
-            error "no clock pin A_CLK on $macro"
+    # Count from the launching clock pin. The path's first point is the register's output, whose arrival holds the
+    # clock-to-output delay too, so the launch is read at the register's clock pin, or at A_CLK for an SRAM read.
+    # Every stage launches on the rising edge at time 0, which is the launch with ideal clocks. Point properties
+    # are in ns, path ends in seconds.
+    set launch 0.0
+    if {$::propagated} {
+        set start_cell [get_cells [string map {[ \\[ ] \\]} [file dirname $first_name]]]
+        set clock_pins {}
+        foreach pin [get_pins -of_objects $start_cell] {
+            if {[get_property $pin is_register_clock] || [regexp {/A_CLK$} [get_full_name $pin]]} {
+                lappend clock_pins $pin
+            }
         }
-        set launch [expr {[get_property $clock_pin arrival_max_rise] * 1e-9}]
+        if {[llength $clock_pins] != 1} {
+            error "found [llength $clock_pins] clock pins on the start of $first_name"
+        }
+        set launch [expr {[get_property [lindex $clock_pins 0] arrival_max_rise] * 1e-9}]
     }
     set delay [expr {$end_time - $launch}]
-    return [list [expr {100.0 * $delay * 1e9 / $::period}] [expr {$depth - 1}] $start $finish]
+    return [list [expr {100.0 * $delay * 1e9 / $::period}] [expr {$depth - 1}] $start $finish $slack]
 }
 
 # Open the database with its level's corner and constraints
@@ -130,9 +137,11 @@ if {[catch {
     if {[info exists ::env(STAGE_SPEF)]} {
         read_spef $::env(STAGE_SPEF)
         set ::clock_tree_built 1
+        set propagated 1
         set wires "extracted wires from $::env(STAGE_SPEF), propagated clocks"
     } else {
         estimate_parasitics -placement
+        set propagated 0
         set wires "placement estimates, ideal clocks"
     }
     read_sdc constraints/${level}_func.sdc
@@ -159,7 +168,7 @@ foreach cell [get_cells *] {
 }
 
 # Report each stage
-puts [format "%-13s %-58s %6s %6s %5s  %s" stage "closing registers" ends "%" depth "worst path"]
+puts [format "%-13s %-58s %6s %6s %7s %5s  %s" stage "closing registers" ends "%" "slack" depth "worst path"]
 if {$level eq "txpwm_tile"} {
     set low 60.0
     set stages {}
@@ -183,8 +192,9 @@ foreach {stage title from_pattern to_pattern} $stages {
         result stage-$stage 0 "$title: no timed path into [llength $to] pins"
         continue
     }
-    lassign $worst percent depth start end
-    puts [format "%-13s %-58s %6d %6.1f %5d  %s -> %s" $stage $title [llength $to] $percent $depth $start $end]
+    lassign $worst percent depth start end slack
+    puts [format "%-13s %-58s %6d %6.1f %7.3f %5d  %s -> %s" $stage $title [llength $to] $percent $slack $depth \
+        $start $end]
     set band [expr {$low > 0 ? "60% to 100%" : "at most 100%"}]
     result stage-$stage [expr {$percent >= $low && $percent <= 100.0}] \
         [format "%.1f%% of the period (%s), logic depth %d" $percent $band $depth]
