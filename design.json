@@ -9,6 +9,7 @@
     "rtl/txpwm_lane_bounds.sv",
     "rtl/txpwm_lane_divide.sv",
     "rtl/txpwm_level_select.sv",
+    "rtl/txpwm_level_compare.sv",
     "rtl/txpwm_level_search.sv",
     "rtl/txpwm_level_state.sv",
     "rtl/txpwm_level_prepare.sv",

@@ -235,33 +235,47 @@ Latency counts ``clk`` edges from the top's read-address register to the block o
    * - Step
      - Edges
      - Register reached
+     - Use of the period at 6.666 ns
    * - SRAM read
      - 2
      - SRAM data register (top), where zero samples are forced
+     - see run record
    * - Crossing into the tile
      - 1
      - tile input register
+     -
    * - Lane stage 1: multiply, point value and read of the previous point value
      - 1
      - point register
+     - see run record
    * - Lane stage 2: thresholds, numerators, denominator and the first quotient bit
      - 1
      - divider register
-   * - Lane stages 3 and 4: non-restoring divide, two quotient bits each; stage 4 also reads the selector state and lays out the target before the phase boundary
-     - 2
+     - see run record
+   * - Lane stage 3: non-restoring divide, quotient bits 2 and 3
+     - 1
+     - divider register
+     - see run record
+   * - Lane stage 4: quotient bits 4 and 5, read of the selector state, the target laid out before the phase boundary and its segments compared with the ready times
+     - 1
      - divider and selector registers
-   * - Lane stage 5: last quotient bit, crossings placed against the phase boundary, start of the step search
+     - see run record
+   * - Lane stage 5: last quotient bit, steps picked before the phase boundary, crossings placed against the boundary and their segments compared with the ready times after those steps
      - 1
      - selector register
-   * - Lane stage 6: step search, code and state write
+     - see run record
+   * - Lane stage 6: steps picked after the phase boundary, code and state write
      - 1
      - tile output register of the channel, loaded in its slot
+     - see run record
    * - Crossing out of the tile
      - 1
      - block output register (south strip), loaded in the cycle after the slot
+     -
    * - Total
      - 10
      - at most 16
+     -
 
 The sequencer takes two edges from the count register ``T`` to the read-address register: one for the channel's offsets and one for the addresses.
 In release 1.1 the address stage ANDs each lane's active flag with the inverted mask bit of the slot that it serves, before the valid and first tags are registered, so the mask adds no edge.
@@ -271,6 +285,11 @@ Any change of stage count changes ``FIRE_TO_CODE`` by the same number of edges, 
 The point value ``e_prev`` is read in stage 1 and written at the end of stage 2.
 The selector state is read in stage 4 and written at the end of stage 6, so round-robin service with ``S >= 3`` needs no bypass, which both legal sizes meet.
 The stage split follows the logic depth measured at the slow corner, so that every lane stage uses 60% to 100% of the period.
+
+Each of the two step searches of the level selector is split over two stages.
+The stage before the search compares the segment ends and starts with the ready time and with the ready time after one pulse width, and registers only the comparison results, and the search stage then picks the steps and their times with multiplexers.
+A segment start after one and two pulse widths is its start plus ``P`` and ``2P`` wherever the segment can take a step, so one comparison of the starts selects all three times.
+This holds only while MINPW is the same in every stage of the lane, which it is, because MINPW is written only while the block is idle.
 
 The two tile crossings are not lane stages.
 Each is a register-to-register wire between the levels: from the top's SRAM data register to the tile input register, and from the tile output register to the block output register in the south strip.

@@ -64,6 +64,9 @@ module txpwm_lane
   logic [6:0] search_ready;
   logic [7:0] search_ready_pulse;
   logic [7:0] search_ready_double;
+  logic [2:0] search_level_next;
+  logic [6:0] search_ready_next;
+  logic [7:0] search_ready_pulse_next;
   logic held_first [4];
   logic [5:0] held_first_time;
   logic [2:0] held_first_level;
@@ -237,6 +240,9 @@ module txpwm_lane
     .search_ready          (search_ready),
     .search_ready_pulse    (search_ready_pulse),
     .search_ready_double   (search_ready_double),
+    .search_level_next     (search_level_next),
+    .search_ready_next     (search_ready_next),
+    .search_ready_pulse_next(search_ready_pulse_next),
     .held_first            (held_first),
     .held_first_time       (held_first_time),
     .held_first_level      (held_first_level),
@@ -265,6 +271,9 @@ module txpwm_lane
     .search_ready          (search_ready),
     .search_ready_pulse    (search_ready_pulse),
     .search_ready_double   (search_ready_double),
+    .search_level_next     (search_level_next),
+    .search_ready_next     (search_ready_next),
+    .search_ready_pulse_next(search_ready_pulse_next),
     .held_first            (held_first),
     .held_first_time       (held_first_time),
     .held_first_level      (held_first_level),

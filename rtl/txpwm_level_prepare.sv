@@ -19,6 +19,9 @@ module txpwm_level_prepare
   output logic [6:0]            search_ready,
   output logic [7:0]            search_ready_pulse,
   output logic [7:0]            search_ready_double,
+  output logic [2:0]            search_level_next,
+  output logic [6:0]            search_ready_next,
+  output logic [7:0]            search_ready_pulse_next,
   output logic                  held_first [4],
   output logic [5:0]            held_first_time,
   output logic [2:0]            held_first_level,
@@ -37,8 +40,21 @@ module txpwm_level_prepare
   logic [6:0] end_second;
   logic [6:0] end_first;
 
-  // target before the boundary and the channel's start, registered for stage 5
-  logic [SLOT_BITS-1:0] phase_q;
+  logic [6:0] compare_start [3];
+  logic [6:0] compare_end [3];
+  logic [7:0] compare_start_pulse [3];
+  logic [2:0] compare_level [3];
+  logic [7:0] ready_pulse;
+  logic [2:0] hit_first;
+  logic [2:0] start_late;
+  logic [2:0] hit_second [3];
+  logic [2:0] start_late_second [3];
+
+  // comparisons, target before the boundary and the channel's start, registered for stage 5
+  logic [2:0] hit_first_q;
+  logic [2:0] start_late_q;
+  logic [2:0] hit_second_q [3];
+  logic [2:0] start_late_second_q [3];
   logic [6:0] end_first_q;
   logic [6:0] end_second_q;
   logic [7:0] pulse_first_q;
@@ -54,7 +70,6 @@ module txpwm_level_prepare
   logic [7:0] ready_double_q;
 
   logic [6:0] segment_start [3];
-  logic [6:0] segment_end [3];
   logic [7:0] segment_start_pulse [3];
   logic [7:0] segment_start_double [3];
   logic [2:0] segment_level [3];
@@ -80,18 +95,46 @@ module txpwm_level_prepare
   assign end_second = late_second_valid ? {1'b0, late_second_time} : {1'b0, phase_boundary};
   assign end_first = late_first_valid ? {1'b0, late_first_time} : end_second;
 
-  // Keep an own copy of the phase tag, apart from the one in the steps after the boundary
-  (* keep *)
-  always_ff @(posedge clk) begin
-    phase_q <= phase;
-  end
+  // Compare the segments of the target before the boundary against the ready times in stage 4, so that stage 5
+  // only picks the steps
+  assign compare_start[0] = 7'd0;
+  assign compare_start[1] = end_first;
+  assign compare_start[2] = end_second;
+  assign compare_end[0] = end_first;
+  assign compare_end[1] = end_second;
+  assign compare_end[2] = {1'b0, phase_boundary};
+  assign compare_start_pulse[0] = pulse;
+  assign compare_start_pulse[1] = 8'(late_first_time) + held_pulse;
+  assign compare_start_pulse[2] = 8'(late_second_time) + held_pulse;
+  assign compare_level[0] = target;
+  assign compare_level[1] = late_first_level;
+  assign compare_level[2] = late_second_level;
+  assign ready_pulse = 8'(ready) + pulse;
+
+  txpwm_level_compare u_compare (
+    .segment_start      (compare_start),
+    .segment_end        (compare_end),
+    .segment_start_pulse(compare_start_pulse),
+    .segment_level      (compare_level),
+    .level              (level),
+    .ready              (8'(ready)),
+    .ready_pulse        (ready_pulse),
+    .hit_first          (hit_first),
+    .start_late         (start_late),
+    .hit_second         (hit_second),
+    .start_late_second  (start_late_second)
+  );
 
   // Segment starts after one and two pulse widths, which matter only where a segment is not empty
   always_ff @(posedge clk) begin
+    hit_first_q <= hit_first;
+    start_late_q <= start_late;
+    hit_second_q <= hit_second;
+    start_late_second_q <= start_late_second;
     end_first_q <= end_first;
     end_second_q <= end_second;
-    pulse_first_q <= 8'(late_first_time) + held_pulse;
-    pulse_second_q <= 8'(late_second_time) + held_pulse;
+    pulse_first_q <= compare_start_pulse[1];
+    pulse_second_q <= compare_start_pulse[2];
     double_first_q <= 8'(late_first_time) + held_double;
     double_second_q <= 8'(late_second_time) + held_double;
     target_q <= target;
@@ -99,17 +142,14 @@ module txpwm_level_prepare
     late_second_level_q <= late_second_level;
     level_q <= level;
     ready_q <= ready;
-    ready_pulse_q <= 8'(ready) + pulse;
+    ready_pulse_q <= ready_pulse;
     ready_double_q <= 8'(ready) + double;
   end
 
-  // Stage 5: find the steps that fall before the boundary
+  // Stage 5: pick the steps that fall before the boundary
   assign segment_start[0] = 7'd0;
   assign segment_start[1] = end_first_q;
   assign segment_start[2] = end_second_q;
-  assign segment_end[0] = end_first_q;
-  assign segment_end[1] = end_second_q;
-  assign segment_end[2] = 7'(phase_q) << (6 - SLOT_BITS);
   assign segment_level[0] = target_q;
   assign segment_level[1] = late_first_level_q;
   assign segment_level[2] = late_second_level_q;
@@ -121,8 +161,11 @@ module txpwm_level_prepare
   assign segment_start_double[2] = double_second_q;
 
   txpwm_level_search u_search (
+    .hit_first           (hit_first_q),
+    .start_late          (start_late_q),
+    .hit_second          (hit_second_q),
+    .start_late_second   (start_late_second_q),
     .segment_start       (segment_start),
-    .segment_end         (segment_end),
     .segment_start_pulse (segment_start_pulse),
     .segment_start_double(segment_start_double),
     .segment_level       (segment_level),
@@ -144,10 +187,14 @@ module txpwm_level_prepare
   // Hand the held steps to stage 6, and the level and ready time that its search starts from: after a held
   // step, or else those of the channel. The search after a held step makes one step only, so its ready time
   // after two pulse widths is never used.
+  assign search_level_next = found_first ? level_first : level_q;
+  assign search_ready_next = found_first ? ready_first : 7'(ready_q);
+  assign search_ready_pulse_next = found_first ? ready_first_pulse : ready_pulse_q;
+
   always_ff @(posedge clk) begin
-    search_level <= found_first ? level_first : level_q;
-    search_ready <= found_first ? ready_first : 7'(ready_q);
-    search_ready_pulse <= found_first ? ready_first_pulse : ready_pulse_q;
+    search_level <= search_level_next;
+    search_ready <= search_ready_next;
+    search_ready_pulse <= search_ready_pulse_next;
     search_ready_double <= ready_double_q;
     held_first_time <= time_first;
     held_first_level <= level_first;

@@ -19,6 +19,9 @@ module txpwm_level_select
   input  logic [6:0]                 search_ready,
   input  logic [7:0]                 search_ready_pulse,
   input  logic [7:0]                 search_ready_double,
+  input  logic [2:0]                 search_level_next,
+  input  logic [6:0]                 search_ready_next,
+  input  logic [7:0]                 search_ready_pulse_next,
   input  logic                       held_first [4],
   input  logic [5:0]                 held_first_time,
   input  logic [2:0]                 held_first_level,
@@ -55,8 +58,22 @@ module txpwm_level_select
   logic late_b;
   logic [6:0] end_a;
   logic [6:0] end_b;
+  logic [7:0] pulse_a;
+  logic [7:0] pulse_b;
+  logic [6:0] compare_start [3];
+  logic [6:0] compare_end [3];
+  logic [7:0] compare_start_pulse [3];
+  logic [2:0] compare_level [3];
+  logic [2:0] hit_first;
+  logic [2:0] start_late;
+  logic [2:0] hit_second [3];
+  logic [2:0] start_late_second [3];
 
-  // crossing layout and the next target, registered for stage 6
+  // crossing layout, its comparisons and the next target, registered for stage 6
+  logic [2:0] hit_first_q;
+  logic [2:0] start_late_q;
+  logic [2:0] hit_second_q [3];
+  logic [2:0] start_late_second_q [3];
   logic [5:0] start_q;
   logic [7:0] start_pulse_q;
   logic [7:0] start_double_q;
@@ -77,7 +94,6 @@ module txpwm_level_select
   logic [2:0] late_second_level_q;
 
   logic [6:0] segment_start [3];
-  logic [6:0] segment_end [3];
   logic [7:0] segment_start_pulse [3];
   logic [7:0] segment_start_double [3];
   logic [2:0] segment_level [3];
@@ -102,7 +118,7 @@ module txpwm_level_select
   logic [6:0] ready_final;
   logic [CODE_BITS-1:0] code_next;
 
-  // Take the phase tag into stage 5 with an own copy, kept apart from the one in the steps before the boundary
+  // Take the phase tag into stage 5 with an own copy, kept apart from the tag that the state read uses
   (* keep *)
   always_ff @(posedge clk) begin
     phase_q <= phase;
@@ -127,15 +143,50 @@ module txpwm_level_select
   // Lay out the target from the boundary on, where an absent crossing gives an empty segment
   assign end_b = early_b ? sum_b : 7'd64;
   assign end_a = early_a ? sum_a : end_b;
+  assign pulse_a = 8'(fraction_a) + boundary_pulse;
+  assign pulse_b = 8'(fraction_b) + boundary_pulse;
+
+  // Compare the segments from the boundary on against the level and ready times that the search starts from,
+  // so that stage 6 only picks the steps
+  assign compare_start[0] = {1'b0, boundary};
+  assign compare_start[1] = end_a;
+  assign compare_start[2] = end_b;
+  assign compare_end[0] = end_a;
+  assign compare_end[1] = end_b;
+  assign compare_end[2] = 7'd64;
+  assign compare_start_pulse[0] = boundary_pulse;
+  assign compare_start_pulse[1] = pulse_a;
+  assign compare_start_pulse[2] = pulse_b;
+  assign compare_level[0] = level_start;
+  assign compare_level[1] = level_a;
+  assign compare_level[2] = level_b;
+
+  txpwm_level_compare u_compare (
+    .segment_start      (compare_start),
+    .segment_end        (compare_end),
+    .segment_start_pulse(compare_start_pulse),
+    .segment_level      (compare_level),
+    .level              (search_level_next),
+    .ready              ({1'b0, search_ready_next}),
+    .ready_pulse        (search_ready_pulse_next),
+    .hit_first          (hit_first),
+    .start_late         (start_late),
+    .hit_second         (hit_second),
+    .start_late_second  (start_late_second)
+  );
 
   always_ff @(posedge clk) begin
+    hit_first_q <= hit_first;
+    start_late_q <= start_late;
+    hit_second_q <= hit_second;
+    start_late_second_q <= start_late_second;
     start_q <= boundary;
     start_pulse_q <= boundary_pulse;
     start_double_q <= boundary_double;
     end_a_q <= end_a;
     end_b_q <= end_b;
-    pulse_a_q <= 8'(fraction_a) + boundary_pulse;
-    pulse_b_q <= 8'(fraction_b) + boundary_pulse;
+    pulse_a_q <= pulse_a;
+    pulse_b_q <= pulse_b;
     double_a_q <= 8'(fraction_a) + boundary_double;
     double_b_q <= 8'(fraction_b) + boundary_double;
     level_start_q <= level_start;
@@ -154,9 +205,6 @@ module txpwm_level_select
   assign segment_start[0] = {1'b0, start_q};
   assign segment_start[1] = end_a_q;
   assign segment_start[2] = end_b_q;
-  assign segment_end[0] = end_a_q;
-  assign segment_end[1] = end_b_q;
-  assign segment_end[2] = 7'd64;
   assign segment_level[0] = level_start_q;
   assign segment_level[1] = level_a_q;
   assign segment_level[2] = level_b_q;
@@ -167,11 +215,14 @@ module txpwm_level_select
   assign segment_start_double[1] = double_a_q;
   assign segment_start_double[2] = double_b_q;
 
-  // Find the steps after the boundary, from the channel's start or after a held step. After a held step
+  // Pick the steps after the boundary, from the channel's start or after a held step. After a held step
   // only the first step found here is taken.
   txpwm_level_search u_search (
+    .hit_first           (hit_first_q),
+    .start_late          (start_late_q),
+    .hit_second          (hit_second_q),
+    .start_late_second   (start_late_second_q),
     .segment_start       (segment_start),
-    .segment_end         (segment_end),
     .segment_start_pulse (segment_start_pulse),
     .segment_start_double(segment_start_double),
     .segment_level       (segment_level),

@@ -1,4 +1,4 @@
-// Ready time check of the level search
+// Step check of the level search before the boundary
 
 module ready_final_check
   import txpwm_pkg::*;
@@ -24,7 +24,17 @@ module ready_final_check
   logic [MINPW_BITS-1:0]      pulse_before;
   logic [3:0]                 quiet;
   logic                       started;
-  logic [7:0]                 inverted [3];
+  logic [SLOT_BITS-1:0]       phase_stage5;
+  logic [6:0]                 reference_end [3];
+  logic                       reference_found_first;
+  logic [5:0]                 reference_time_first;
+  logic [2:0]                 reference_level_first;
+  logic [6:0]                 reference_ready_first;
+  logic [7:0]                 reference_ready_first_pulse;
+  logic                       reference_found_second;
+  logic [5:0]                 reference_time_second;
+  logic [2:0]                 reference_level_second;
+  logic [6:0]                 reference_ready_second;
 
   initial started = 1'b0;
 
@@ -70,30 +80,50 @@ module ready_final_check
 `endif
   end
 
-  // Repeat the latest-of-three choice with its middle comparison inverted
-  function automatic logic [7:0] latest_inverted(input logic [7:0] one, input logic [7:0] other,
-                                                 input logic [7:0] third);
-    if ((one > other) && (one > third)) begin
-      return one;
-    end else if ((one > other) && (other > third)) begin
-      return other;
-    end else begin
-      return third;
-    end
-  endfunction
+  // Register the phase once more, for the boundary that the one-stage search reads in stage 5
+  always_ff @(posedge clk) begin
+    phase_stage5 <= dut.u_prepare.phase;
+  end
 
-  // The changed choice must give the same time, after a first step in the first segment, wherever a valid
-  // interval uses it
+  assign reference_end[0] = dut.u_prepare.end_first_q;
+  assign reference_end[1] = dut.u_prepare.end_second_q;
+  assign reference_end[2] = 7'(phase_stage5) << (6 - SLOT_BITS);
+
+  // Search the same registered segments in one stage, with every comparison in stage 5
+  level_search_reference u_reference (
+    .segment_start       (dut.u_prepare.segment_start),
+    .segment_end         (reference_end),
+    .segment_start_pulse (dut.u_prepare.segment_start_pulse),
+    .segment_start_double(dut.u_prepare.segment_start_double),
+    .segment_level       (dut.u_prepare.segment_level),
+    .level               (dut.u_prepare.level_q),
+    .ready               (8'(dut.u_prepare.ready_q)),
+    .ready_pulse         (dut.u_prepare.ready_pulse_q),
+    .ready_double        (dut.u_prepare.ready_double_q),
+    .found_first         (reference_found_first),
+    .time_first          (reference_time_first),
+    .level_first         (reference_level_first),
+    .ready_first         (reference_ready_first),
+    .ready_first_pulse   (reference_ready_first_pulse),
+    .found_second        (reference_found_second),
+    .time_second         (reference_time_second),
+    .level_second        (reference_level_second),
+    .ready_second        (reference_ready_second)
+  );
+
+  // The steps that stage 5 picks from the comparisons of stage 4 must be those of the one-stage search in every
+  // valid interval
   always_comb begin
-    for (int second = 0; second < 3; second++) begin
-      inverted[second] = latest_inverted(dut.u_prepare.u_search.segment_start_pulse[second],
-                                         dut.u_prepare.u_search.segment_start_double[0],
-                                         dut.u_prepare.u_search.ready_double);
-    end
     if (started && dut.valid_stage[4]) begin
-      assert (inverted[0] == dut.u_prepare.u_search.ready_final[0][0]);
-      assert (inverted[1] == dut.u_prepare.u_search.ready_final[0][1]);
-      assert (inverted[2] == dut.u_prepare.u_search.ready_final[0][2]);
+      assert (dut.u_prepare.found_first == reference_found_first);
+      assert (dut.u_prepare.time_first == reference_time_first);
+      assert (dut.u_prepare.level_first == reference_level_first);
+      assert (dut.u_prepare.ready_first == reference_ready_first);
+      assert (dut.u_prepare.ready_first_pulse == reference_ready_first_pulse);
+      assert (dut.u_prepare.found_second == reference_found_second);
+      assert (dut.u_prepare.time_second == reference_time_second);
+      assert (dut.u_prepare.level_second == reference_level_second);
+      assert (dut.u_prepare.ready_second == reference_ready_second);
     end
   end
 
