@@ -264,7 +264,8 @@ $(call stamp,$(TOP)/3_gpl.odb,$(TOP)/2_3_pdn.odb,flow/common/global_place.tcl $(
 $(TOP)/3_gpl.odb:
 	$(call openroad_stage,txpwm,flow/common/global_place.tcl)
 
-$(call stamp,$(TOP)/3_stitch.odb,$(TOP)/3_gpl.odb,flow/txpwm/stitch.tcl flow/common/scan.tcl $(TOP_INPUTS), \
+$(call stamp,$(TOP)/3_stitch.odb,$(TOP)/3_gpl.odb,flow/txpwm/stitch.tcl flow/txpwm/sram_registers.tcl \
+  flow/common/scan.tcl $(TOP_INPUTS), \
   $(TOP_SETTINGS))
 $(TOP)/3_stitch.odb:
 	$(call openroad_stage,txpwm,flow/txpwm/stitch.tcl)
@@ -419,8 +420,8 @@ formal:
 .PHONY: regfile-check
 regfile-check:
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module txpwm_regfile_load_tb \
-	  -Mdir build/regfile_load -o check rtl/txpwm_pkg.sv rtl/txpwm_clock_gate.sv rtl/txpwm_regfile.sv \
-	  tb/gating/txpwm_regfile_load_tb.sv
+	  -Mdir build/regfile_load -o check tb/models/sg13g2_slgcp_1.sv rtl/txpwm_pkg.sv rtl/txpwm_clock_gate.sv \
+	  rtl/txpwm_regfile.sv tb/gating/txpwm_regfile_load_tb.sv
 	build/regfile_load/check
 
 # Landing checks, as the README gives them

@@ -27,6 +27,7 @@ set clock_delay_stages {
     interface_0 2 interface_1 1 interface_2 1 interface_3 1
     column_0 2 column_1 2 column_2 2 column_3 2
     bank_0 0 bank_1 0 bank_2 0 bank_3 0
+    gates_0 0 gates_1 0 gates_2 0 gates_3 0 wide_gates 0
 }
 
 # Return the tile band, 0 to 3, of an x in um; bands meet at the channel centres
@@ -46,6 +47,17 @@ proc clock_band {x} {
 # strip is split at the same band edges, since one leaf tree across the whole strip was 2.05 ns deep.
 proc clock_region {name x y} {
     set name [string map {\\ {}} $name]
+
+    # Give the register file's clock gates roots of their own without delay cells, since their registers are
+    # clocked a gate and a leaf tree later than the gates themselves. The gates of the channel selects and the
+    # table gathers clock 64 and 30 registers each, whose trees are a level deeper, so the three share a root
+    # fed from the H-tree's first level.
+    if {[regexp {^u_regfile\.(u_select_gate|g_table_half\[\d+\]\.u_gate)\.u_cell$} $name]} {
+        return wide_gates
+    }
+    if {[regexp {^u_regfile\..*\.u_cell$} $name]} {
+        return gates_[clock_band $x]
+    }
     if {$y < 49.98} {
         return bank_[clock_band $x]
     }

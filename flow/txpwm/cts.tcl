@@ -65,6 +65,17 @@ if {[dict size $tile_pins] != 4} {
     error "found [dict size $tile_pins] tile clock pins on clk, 4 expected"
 }
 
+# Check the plan's tile pin points against the clk pins of the placed tiles
+dict for {tile iterm} $tile_pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set plan_x [lindex $clock_tile_pin_x $tile]
+    if {abs($pin_x - $plan_x) > 0.5} {
+        error [format "tile %d clk pin at x = %.2f um, the clock plan's point at %.2f um" $tile $pin_x $plan_x]
+    }
+    puts [format "Tile %d clk pin at x = %.2f um, plan %.2f um" $tile $pin_x $plan_x]
+}
+
 # Trunk from the pin south through the gap between SRAM columns 3 and 4 to the H-tree root
 set trunk [add_clock_cell clock_trunk $clock_trunk_cell $clock_root_x $clock_trunk_y $clock_net]
 set root [add_clock_cell clock_root $clock_trunk_cell $clock_root_x $clock_root_y $trunk]
@@ -104,10 +115,38 @@ foreach tile {0 1 2 3} {
     }
 }
 
+# Root the register file's clock gates at the centre of each group, from the tap of the tile band there
+foreach region {gates_0 gates_1 gates_2 gates_3 wide_gates} {
+    if {![dict exists $region_sinks $region]} continue
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm [dict get $region_sinks $region] {
+        set box [[$iterm getInst] getBBox]
+        set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set count [llength [dict get $region_sinks $region]]
+    set x [expr {$x_sum / $count}]
+    dict set sources $region [dict get $taps [clock_band $x]]
+    dict set origins $region [list $x [expr {$y_sum / $count}]]
+}
+
+# Feed the wide gates' root from the first-level branch of its side, a buffer stage ahead of the taps, since
+# their registers sit two tree levels below the gates
+if {[dict exists $origins wide_gates]} {
+    set side [expr {[lindex [dict get $origins wide_gates] 0] < $clock_root_x ? "west" : "east"}]
+    dict set sources wide_gates [dict get $branches $side]
+}
+
 # Drive each region root through its delay stage, and move the region's sinks onto the root's net
 set region_nets {}
 dict for {region stages} $clock_delay_stages {
     if {![dict exists $region_sinks $region]} {
+        # A tile band may hold none of the register file's gates
+        if {[string match *gates* $region]} {
+            puts "Clock region $region has no sinks and gets no root"
+            continue
+        }
         error "clock region $region has no sinks"
     }
     lassign [dict get $origins $region] x y
@@ -148,7 +187,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Build a leaf tree under each region root, under each clock gate and for pclk. Leaves take 8 sinks at most,
 # Liberty's fanout limit, within 60 um, and medium buffers: the release's tree of sg13g2_buf_16 at every level took
 # 18.8 mW, while leaves of sg13g2_buf_2 and sg13g2_buf_4 with sinks spread over the strips gave 38 register clock
-# pins more than the 150 ps slew that sign-off allows at the typical corner.
+# pins more than the 150 ps slew that sign-off allows at the typical corner. Leaf buffers of sg13g2_buf_4 over
+# 8 sinks within 60 um stay under that slew, and the levels above them keep sg13g2_buf_8.
 set leaf_nets $region_nets
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -158,7 +198,7 @@ foreach inst [$block getInsts] {
 lappend leaf_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $leaf_nets] -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 150 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -root_buf sg13g2_buf_8 -dont_use_dummy_load -repair_clock_nets
+    -sink_clustering_buffer sg13g2_buf_4 -root_buf sg13g2_buf_8 -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 report_cells clock_tree
 
@@ -177,6 +217,7 @@ foreach pin $sink_pins {
     }
 }
 foreach region [dict keys $clock_delay_stages] {
+    if {![dict exists $region_arrivals $region]} continue
     set arrivals [dict get $region_arrivals $region]
     set mean [expr "([join $arrivals +]) / [llength $arrivals]"]
     puts [format "FIGURE clock region %s arrival: root %.3f ns, %d sinks %.3f / %.3f / %.3f ns slow (min / mean / max)" \
@@ -186,6 +227,7 @@ foreach region [dict keys $clock_delay_stages] {
 
 # Report the arrival at the output registers and the mean over every top register
 set output_arrivals {}
+set regfile_arrivals {}
 set register_arrivals {}
 foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
@@ -193,7 +235,12 @@ foreach pin [all_registers -clock_pins] {
     if {[string match u_output_bank.g_channel* [get_full_name $pin]]} {
         lappend output_arrivals $arrival
     }
+    if {[string match u_regfile.* [get_full_name $pin]]} {
+        lappend regfile_arrivals $arrival
+    }
 }
+puts [format "FIGURE clock register file registers: %d, %.3f to %.3f ns slow" [llength $regfile_arrivals] \
+    [tcl::mathfunc::min {*}$regfile_arrivals] [tcl::mathfunc::max {*}$regfile_arrivals]]
 puts [format "FIGURE clock output registers: %d, %.3f to %.3f ns slow" [llength $output_arrivals] \
     [tcl::mathfunc::min {*}$output_arrivals] [tcl::mathfunc::max {*}$output_arrivals]]
 puts [format "FIGURE clock top registers: %d, mean %.3f ns slow" [llength $register_arrivals] \
@@ -204,31 +251,6 @@ detailed_placement
 estimate_parasitics -placement
 report_corner_slack clock_tree
 
-# Buffer each long SRAM data output next to its pin. The repair leaves nets driven by the SRAMs alone, and two of
-# them, about 240 um long, loaded their pins with 71 fF against the SRAM's limit of 64 fF after extraction.
-set dout_buffers 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
-        set box [$net getTermBBox]
-        if {[$box dx] + [$box dy] < round(180 * $dbu)} continue
-        set loads {}
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal]} {
-                lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-            }
-        }
-        set pin_box [$iterm getBBox]
-        set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
-            -buffer_name sram_dout_buffer_$dout_buffers -net_name sram_dout_$dout_buffers
-        incr dout_buffers
-    }
-}
-puts "FIGURE SRAM data output buffers: $dout_buffers"
-detailed_placement
 
 # Read the SDC again, so that the port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1

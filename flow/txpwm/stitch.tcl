@@ -8,6 +8,7 @@ set level txpwm
 set build build/$level
 open_stage $level $build/3_gpl.odb
 set block [ord::get_db_block]
+source flow/txpwm/sram_registers.tcl
 
 # Sort the scan flops by clock domain
 set domains {clk {} pclk {}}
