@@ -237,25 +237,40 @@ proc tie_sram_pins {srams halo} {
 tie_sram_pins [concat $wave_srams $carrier_srams] $sram_halo_y
 report_cells ties
 
+# Place the top ports that a tile pin bus feeds on a die edge, each straight across from its tile pin, the bus of
+# tile 0 first, and return their names
+proc place_ports_at_tile_pins {tiles tile_bus port_bus edge} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width 0
+    foreach mterm [[[lindex $tiles 0] getMaster] getMTerms] {
+        if {[string match "$tile_bus\\\[*" [$mterm getName]]} {
+            incr width
+        }
+    }
+    set placed {}
+    foreach tile $tiles {
+        regexp {(\d+)} [$tile getName] -> tile_index
+        set names {}
+        set positions {}
+        foreach iterm [$tile getITerms] {
+            if {![regexp "^$tile_bus\\\[(\\d+)\\\]\$" [[$iterm getMTerm] getName] -> bit]} continue
+            set box [$iterm getBBox]
+            lappend names "$port_bus\[[expr {$width * $tile_index + $bit}]\]"
+            lappend positions [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        }
+        place_pins_at $names $edge $positions
+        lappend placed {*}$names
+    }
+    return $placed
+}
+
 # Place every tx_code bit straight below the tile output pin that feeds it, channel 0 at the west
-set tile_code_bits 0
-foreach mterm [$tile_master getMTerms] {
-    if {[string match {code\[*} [$mterm getName]]} {
-        incr tile_code_bits
-    }
-}
-foreach tile $tiles {
-    regexp {(\d+)} [$tile getName] -> tile_index
-    set names {}
-    set positions {}
-    foreach iterm [$tile getITerms] {
-        if {![regexp {^code\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
-        set box [$iterm getBBox]
-        lappend names "tx_code\[[expr {$tile_code_bits * $tile_index + $bit}]\]"
-        lappend positions [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-    }
-    place_pins_at $names south $positions
-}
+place_ports_at_tile_pins $tiles code tx_code south
+
+# Place the scan output of each tile chain on the north edge straight above the tile's own scan output pin, as
+# the scan inputs fall above theirs. The ports are driven only after stitching, so the pin placer would put them
+# anywhere, and the 3.33 ns half-period budget of a func-mode output leaves no room for a wire across the die.
+set tile_scan_outputs [place_ports_at_tile_pins $tiles scan_out scan_out north]
 
 # Place clk above the root of the clock H-tree, over the gap between SRAM columns 3 and 4 at the die's centre,
 # with pclk and the resets beside it. The specification (Clocks) derives the root's x from the tile clock pins.
@@ -266,7 +281,7 @@ place_pins_at $clock_pins north {1495.20 1504.80 1514.40 1524.00}
 set north_pins {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {![string match tx_code* $name] && $name ni $clock_pins} {
+    if {![string match tx_code* $name] && $name ni $clock_pins && $name ni $tile_scan_outputs} {
         lappend north_pins $name
     }
 }
