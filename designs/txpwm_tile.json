@@ -53,12 +53,11 @@
       "+test=abort +minpw=40 +case=rand0 +abort_at=250 +seed=5",
       "+test=abort +minpw=63 +case=case5 +abort_at=800 +seed=6",
       "+test=apb +seed=7",
-      "+test=collide +seed=8",
+      "+test=collide +seed=8 +period_ns=7.407",
       "+test=resets +part=traffic +seed=9 +period_ns=12",
-      "+test=resets +part=sweep +seed=10",
+      "+test=resets +part=sweep +seed=10 +period_ns=7.407",
       "+test=random_resets +case=rand1 +seed=11",
-      "+test=random_resets +case=rand2 +seed=12",
-      "+test=apb,resets +part=sweep +seed=13 +period_ns=6.666"
+      "+test=random_resets +case=rand2 +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

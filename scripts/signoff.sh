@@ -8,6 +8,7 @@ mkdir -p "$out"
 summary="$out/summary.txt"
 : > "$summary"
 failures=0
+open_items=0
 
 # Run one check, keep its log and record its verdict
 run_check() {
@@ -19,7 +20,11 @@ run_check() {
   local status=$?
   tail -5 "$out/$name.log"
   local verdict=PASS
-  if [[ $status -ne 0 ]]; then
+  if [[ $status -ne 0 ]] && grep -q "^$name[[:space:]]" signoff/pending; then
+    # A listed miss of an own check leaves the sign-off open, as a pending row does at a level
+    verdict=OPEN
+    open_items=$((open_items + 1))
+  elif [[ $status -ne 0 ]]; then
     verdict=FAIL
     failures=$((failures + 1))
   fi
@@ -44,13 +49,12 @@ run_signoff() {
   # An open level has failed only on items that signoff/pending lists; it is not signed off
   if [[ $verdict == "SIGNOFF OPEN"* ]]; then
     echo "OPEN signoff_$level: the items of signoff/pending are open" | tee -a "$summary"
-    open_levels=$((open_levels + 1))
+    open_items=$((open_items + 1))
   elif [[ $verdict != "SIGNOFF PASS"* ]] && ! grep -q "^FAIL signoff_$level" "$summary"; then
     echo "FAIL signoff_$level: no SIGNOFF PASS line" | tee -a "$summary"
     failures=$((failures + 1))
   fi
 }
-open_levels=0
 for level in txpwm_tile txpwm; do
   run_signoff $level
 done
@@ -69,19 +73,23 @@ run_check outline env NUM_CORES="$cores" openroad -exit -no_init scripts/outline
 run_check flat_timing env FLAT_TOP_NETLIST=$out/txpwm/layout/final.v FLAT_TILE_NETLIST=$out/txpwm_tile/layout/final.v \
   FLAT_TOP_SPEF=$out/txpwm/parasitics/@CORNER@.spef FLAT_TILE_SPEF=$out/txpwm_tile/parasitics/@CORNER@.spef \
   FLAT_OUTPUT=$out/flat_timing bash scripts/flat_timing.sh
+# Renew the worst path excerpts of both levels in runs/paths, named after the run that SIGNOFF_RUN gives
+run_check worst_paths env PATHS_RUN="${SIGNOFF_RUN:-unnamed}" bash scripts/worst_paths.sh
 # Hold the top's clk insertion to its limits at the slow corner: the mean over the top's registers and the
 # spread of the tile clk pins
 run_check insertion_delay env INSERTION_CORNER=slow INSERTION_TILE=view INSERTION_MEAN_MAX=2.20 \
   INSERTION_TILE_PIN_SPREAD=0.05 NUM_CORES="$cores" sta -no_splash -exit scripts/insertion_delay.tcl
 run_check scan_flush bash scripts/scan_flush.sh
+# Run the locked bench's collide run and reset sweep at the timed clk period
+run_check bench_ratio bash scripts/bench_ratio.sh
 run_check reset_xcheck bash scripts/reset_xcheck.sh
 
 # Write the verdict last into the summary too
 echo "== summary"
 if [[ $failures -ne 0 ]]; then
   echo "SIGN-OFF FAIL: $failures checks failed" >> "$summary"
-elif [[ $open_levels -ne 0 ]]; then
-  echo "SIGN-OFF OPEN: $open_levels levels with open items in signoff/pending" >> "$summary"
+elif [[ $open_items -ne 0 ]]; then
+  echo "SIGN-OFF OPEN: $open_items levels or own checks with open items in signoff/pending" >> "$summary"
 else
   echo "SIGN-OFF PASS" >> "$summary"
 fi

@@ -1,25 +1,6 @@
 // Register file load check
 `timescale 1ns/1ps
 
-// Clock gate cell for this check alone: the enable is latched while the clock is low
-module sg13g2_slgcp_1 (
-  input  logic CLK,
-  input  logic GATE,
-  input  logic SCE,
-  output logic GCLK
-);
-
-  logic open_q;
-
-  always_latch begin
-    if (!CLK)
-      open_q = GATE | SCE;
-  end
-
-  assign GCLK = CLK & open_q;
-
-endmodule
-
 module txpwm_regfile_load_tb;
   import txpwm_pkg::*;
 
