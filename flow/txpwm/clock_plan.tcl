@@ -27,7 +27,7 @@ set clock_delay_stages {
     interface_0 2 interface_1 1 interface_2 1 interface_3 1
     column_0 2 column_1 2 column_2 2 column_3 2
     bank_0 0 bank_1 0 bank_2 0 bank_3 0
-    gates_0 0 gates_1 0 gates_2 0 gates_3 0 wide_gates 0
+    gates_0 0 gates_1 0 gates_2 0 gates_3 0 gather_gates 0 select_gate 1
 }
 
 # Return the tile band, 0 to 3, of an x in um; bands meet at the channel centres
@@ -49,11 +49,14 @@ proc clock_region {name x y} {
     set name [string map {\\ {}} $name]
 
     # Give the register file's clock gates roots of their own without delay cells, since their registers are
-    # clocked a gate and a leaf tree later than the gates themselves. The gates of the channel selects and the
-    # table gathers clock 64 and 30 registers each, whose trees are a level deeper, so the three share a root
-    # fed from the H-tree's first level.
-    if {[regexp {^u_regfile\.(u_select_gate|g_table_half\[\d+\]\.u_gate)\.u_cell$} $name]} {
-        return wide_gates
+    # clocked a gate and a leaf tree later than the gates themselves. The gates of the table gathers and of the
+    # channel selects clock 30 and 64 registers each, spread over the strip, whose trees are two and four levels
+    # deeper, so they take roots nearer the clock pin.
+    if {[regexp {^u_regfile\.g_table_half\[\d+\]\.u_gate\.u_cell$} $name]} {
+        return gather_gates
+    }
+    if {$name eq "u_regfile.u_select_gate.u_cell"} {
+        return select_gate
     }
     if {[regexp {^u_regfile\..*\.u_cell$} $name]} {
         return gates_[clock_band $x]

@@ -116,7 +116,7 @@ foreach tile {0 1 2 3} {
 }
 
 # Root the register file's clock gates at the centre of each group, from the tap of the tile band there
-foreach region {gates_0 gates_1 gates_2 gates_3 wide_gates} {
+foreach region {gates_0 gates_1 gates_2 gates_3 gather_gates select_gate} {
     if {![dict exists $region_sinks $region]} continue
     set x_sum 0.0
     set y_sum 0.0
@@ -131,11 +131,14 @@ foreach region {gates_0 gates_1 gates_2 gates_3 wide_gates} {
     dict set origins $region [list $x [expr {$y_sum / $count}]]
 }
 
-# Feed the wide gates' root from the first-level branch of its side, a buffer stage ahead of the taps, since
-# their registers sit two tree levels below the gates
-if {[dict exists $origins wide_gates]} {
-    set side [expr {[lindex [dict get $origins wide_gates] 0] < $clock_root_x ? "west" : "east"}]
-    dict set sources wide_gates [dict get $branches $side]
+# Feed the roots of the gathers' and the channel selects' gates from the first-level branch of their side, a
+# buffer stage ahead of the taps. The builder puts no buffer between the selects' root and their single gate, so a
+# delay cell brings the selects to their strip's registers: rooted at the H-tree root without it they were clocked
+# 0.45 ns early, and at the branch with the gathers 0.23 ns late, launching the top's worst setup path (run P30).
+foreach region {gather_gates select_gate} {
+    if {![dict exists $origins $region]} continue
+    set side [expr {[lindex [dict get $origins $region] 0] < $clock_root_x ? "west" : "east"}]
+    dict set sources $region [dict get $branches $side]
 }
 
 # Drive each region root through its delay stage, and move the region's sinks onto the root's net
