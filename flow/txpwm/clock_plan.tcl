@@ -23,11 +23,11 @@ set clock_delay_cell sg13g2_dlygate4sd1_1
 # Delay stages, in delay cells ahead of each region root. The specification (Clocks) derives each count from
 # the tile's insertion in its slow timing view less the region's root buffer and leaf depth.
 set clock_delay_stages {
-    north_0 2 north_1 1 north_2 1 north_3 2
-    interface_0 2 interface_1 1 interface_2 1 interface_3 1
+    north_0 3 north_1 1 north_2 1 north_3 3
+    interface_0 2 interface_1 2 interface_2 2 interface_3 2
     column_0 2 column_1 2 column_2 2 column_3 2
     bank_0 0 bank_1 0 bank_2 0 bank_3 0
-    gates_0 0 gates_1 0 gates_2 0 gates_3 0 gather_gates 0 select_gate 1
+    gates_0 1 gates_1 1 gates_2 1 gates_3 1 gather_gates 1 select_gate 2
 }
 
 # Return the tile band, 0 to 3, of an x in um; bands meet at the channel centres
