@@ -27,7 +27,7 @@ set clock_delay_stages {
     interface_0 2 interface_1 2 interface_2 2 interface_3 2
     column_0 2 column_1 2 column_2 2 column_3 2
     bank_0 0 bank_1 0 bank_2 0 bank_3 0
-    gates_0 1 gates_1 1 gates_2 1 gates_3 1 gather_gates 1 select_gate 2
+    gates_0 1 gates_1 1 gates_2 1 gates_3 1 gather_gates 1 select_gate 1
 }
 
 # Return the tile band, 0 to 3, of an x in um; bands meet at the channel centres

@@ -115,30 +115,29 @@ foreach tile {0 1 2 3} {
     }
 }
 
-# Root the register file's clock gates at the centre of each group, from the tap of the tile band there
-foreach region {gates_0 gates_1 gates_2 gates_3 gather_gates select_gate} {
+# Root the register file's clock gates beside the clock point that feeds them: each tile band's gates at its tap,
+# and the gates of the table gathers and the channel selects at the first-level branch of their side, a buffer
+# stage ahead of the taps. The root then drives the long wire to its gates, and the tap or branch only a short one.
+# Roots at the gates' centre loaded taps 1 to 3 with a wire that tap 0 lacks and spread the tile pins over
+# 0.063 ns (run P30). The builder puts no buffer between the selects' root and their single gate, so their delay
+# stage brings the selects to their strip's registers: with the gathers' root they were clocked 0.23 ns late and
+# launched the top's worst setup path (run P30).
+foreach region {gates_0 gates_1 gates_2 gates_3 gather_gates select_gate} offset {20 20 20 20 20 40} {
     if {![dict exists $region_sinks $region]} continue
+    if {[regexp {^gates_(\d)$} $region -> tile]} {
+        dict set sources $region [dict get $taps $tile]
+        dict set origins $region [list [expr {[lindex $clock_tile_pin_x $tile] + $offset}] $clock_tap_y]
+        continue
+    }
     set x_sum 0.0
-    set y_sum 0.0
     foreach iterm [dict get $region_sinks $region] {
         set box [[$iterm getInst] getBBox]
         set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
-    set count [llength [dict get $region_sinks $region]]
-    set x [expr {$x_sum / $count}]
-    dict set sources $region [dict get $taps [clock_band $x]]
-    dict set origins $region [list $x [expr {$y_sum / $count}]]
-}
-
-# Feed the roots of the gathers' and the channel selects' gates from the first-level branch of their side, a
-# buffer stage ahead of the taps. The builder puts no buffer between the selects' root and their single gate, so a
-# delay cell brings the selects to their strip's registers: rooted at the H-tree root without it they were clocked
-# 0.45 ns early, and at the branch with the gathers 0.23 ns late, launching the top's worst setup path (run P30).
-foreach region {gather_gates select_gate} {
-    if {![dict exists $origins $region]} continue
-    set side [expr {[lindex [dict get $origins $region] 0] < $clock_root_x ? "west" : "east"}]
+    set side [expr {$x_sum / [llength [dict get $region_sinks $region]] < $clock_root_x ? "west" : "east"}]
+    set branch_x [lindex $clock_branch_x [expr {$side eq "west" ? 0 : 1}]]
     dict set sources $region [dict get $branches $side]
+    dict set origins $region [list [expr {$branch_x + $offset}] $clock_root_y]
 }
 
 # Drive each region root through its delay stage, and move the region's sinks onto the root's net
