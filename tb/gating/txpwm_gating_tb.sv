@@ -125,7 +125,6 @@ module txpwm_gating_tb;
   logic [31:0] next_pwdata = '0;
   longint apb_select_cycle = 0;
   longint apb_ready_cycle = 0;
-  int apb_select_count = 0;
 
   // Case data from the reference model's vectors
   string case_name = "";
@@ -202,6 +201,11 @@ module txpwm_gating_tb;
 
   // Offset of the strobe-accept cycle against an aligned write, from the DELAY sweep
   int accept_offset = -1;
+
+  // Aligned write requests against clk
+  real request_margin = 0.2;
+  int align_limit = 2000;
+  real take_edge_time = 0.0;
 
   // Bench steps, kept as class methods so that each is compiled once
   class bench;
@@ -400,7 +404,6 @@ module txpwm_gating_tb;
       next_paddr = address;
       next_pwdata = data;
       apb_select_cycle = cycle;
-      apb_select_count = apb_select_count + 1;
 
       // Enter the access phase
       @(posedge pclk or negedge preset_n);
@@ -1083,47 +1086,66 @@ module txpwm_gating_tb;
         fail($sformatf("%s: CTRL reads 0x%08h, expected 0x%08h", what, data, shadow_read(ADDR_CTRL, 1'b0)));
     endtask
 
-    // Run a transfer and assert a reset a number of clk edges after its select edge
+    // Run an aligned transfer and assert a reset 0.3 of a clk period after an offset's edge
     static task automatic transfer_with_reset(bit write, logic [11:0] address, logic [31:0] data, int offset);
-      int count;
-      count = apb_select_count;
       fork
         apb_transfer(write, address, data, race_data, race_error, race_done);
         begin
-          wait (apb_select_count != count);
-          repeat (offset) @(posedge clk);
-          #(0.3 * clk_period_ns);
+          wait_until(offset_edge_time(offset) + 0.3 * clk_period_ns);
           pulse_resets(1'b1, 1'b0, 0.0, 0.0);
         end
       join
     endtask
 
-    // Return one pclk cycle before a select edge whose request edge, two pclk cycles after it, falls half-way
-    // between clk edges. The core then takes the request a fixed number of clk edges after the select.
+    // Return one pclk cycle before a select edge whose request edge, two pclk cycles after it, falls at least
+    // request_margin of a clk period clear of the rising clk edges, and note the rising edge that takes the request.
+    // The window is kept wide because at 6.666 ns the request's phase creeps by only 2 ps a pclk cycle, and a wait
+    // for a narrow window then takes thousands of cycles.
     static task automatic align_select();
       real request;
       real phase;
-      forever begin
+      for (int waits = 0; waits < align_limit; waits++) begin
         @(posedge pclk);
-        request = $realtime + 3.0 * pclk_period_ns - clk_edge_time;
-        phase = request - clk_period_ns * $floor(request / clk_period_ns);
-        if (phase > 0.3 * clk_period_ns && phase < 0.7 * clk_period_ns)
-          break;
+        request = $realtime + 3.0 * pclk_period_ns;
+        phase = request - clk_edge_time;
+        phase = phase - clk_period_ns * $floor(phase / clk_period_ns);
+        if (phase > request_margin * clk_period_ns && phase < (1.0 - request_margin) * clk_period_ns) begin
+          take_edge_time = request - phase + clk_period_ns;
+          return;
+        end
       end
+      fail($sformatf("bench error: no request edge clear of the clk edges in %0d pclk cycles", align_limit));
+      finish_run();
     endtask
 
-    // Write as fire rises a number of clk cycles after the select edge. The pulse checker takes the smaller of the
+    // Time of the rising clk edge at an offset after an aligned select. Offsets count from the edge that takes the
+    // request and not from the select edge, because the select edge may fall on either side of a clk edge. Offset 0
+    // is the earliest edge that lies at least half a cycle after the select edge at every phase that align_select
+    // accepts.
+    static function automatic real offset_edge_time(int offset);
+      int lead;
+      lead = $rtoi($floor(2.0 * pclk_period_ns / clk_period_ns + request_margin - 0.5));
+      return take_edge_time + real'(offset - lead) * clk_period_ns;
+    endfunction
+
+    // Wait to an absolute time
+    static task automatic wait_until(real time_ns);
+      if (time_ns < $realtime)
+        fail($sformatf("bench error: aligned event due at %0.3f ns, already past", time_ns));
+      else
+        #(time_ns - $realtime);
+    endtask
+
+    // Write as fire rises at an offset after an aligned select. The pulse checker takes the smaller of the
     // two MINPW values, since the firing may use either.
     static task automatic fire_during_write(logic [11:0] address, logic [31:0] data, int offset, output bit error);
-      int count;
       logic [31:0] read_data;
       bit done;
-      count = apb_select_count;
       fork
         apb_transfer(1'b1, address, data, read_data, error, done);
         begin
-          wait (apb_select_count != count);
-          repeat (offset) @(negedge clk);
+          // Wait into the cycle before F, so that launch_fire raises fire at its falling edge
+          wait_until(offset_edge_time(offset) - 0.75 * clk_period_ns);
           launch_fire(1);
           if (address == ADDR_MINPW && int'(data[5:0]) < check_minpw)
             check_minpw = int'(data[5:0]);
