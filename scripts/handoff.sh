@@ -15,7 +15,7 @@ corners=(slow typ fast)
 declare -A corner_name=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 declare -A corner_scale=([slow]=1.12 [typ]=1 [fast]=0.88)
 release_checks="stage_balance_txpwm_tile stage_balance_txpwm latency routed_fanout output_skew outline flat_timing insertion_delay
-    scan_flush reset_xcheck"
+    scan_flush reset_xcheck bench_ratio"
 declare -A own_checks_of=(
     [txpwm_tile]="stage_balance_txpwm_tile routed_fanout outline scan_flush"
     [txpwm]=$release_checks)
@@ -151,10 +151,25 @@ EOF
         fail "signoff-log-$level" "$signoff/signoff_$level.log has no SIGNOFF PASS or OPEN line"
     grep -q "^PASS signoff_$level " "$signoff/summary.txt" || fail "summary-$level" "$signoff/summary.txt does not pass signoff_$level"
 done
+# An own check may be open only where signoff/pending lists it, and its row goes out with the open items
 for check in "${own_checks[@]}"; do
-    grep -q "^PASS $check " "$signoff/summary.txt" || fail "own-$check" "$signoff/summary.txt does not pass $check"
+    if grep -q "^OPEN $check " "$signoff/summary.txt"; then
+        row=$(grep -m1 "^$check[[:space:]]" signoff/pending) || {
+            fail "own-$check" "$signoff/summary.txt leaves $check open, which signoff/pending does not list"
+            continue
+        }
+        for level in "${levels[@]}"; do
+            if [[ " ${own_checks_of[$level]} " == *" $check "* ]]; then
+                echo "own:$row" >> "$open_dir/open_$level.txt"
+            fi
+        done
+        echo "OPEN own check $check, listed in signoff/pending"
+    else
+        grep -q "^PASS $check " "$signoff/summary.txt" || fail "own-$check" "$signoff/summary.txt does not pass $check"
+    fi
 done
-tail -1 "$signoff/summary.txt" | grep -qE '^SIGN-OFF (PASS|OPEN: [0-9]+ levels with open items in signoff/pending)$' ||
+tail -1 "$signoff/summary.txt" |
+    grep -qE '^SIGN-OFF (PASS|OPEN: [0-9]+ levels( or own checks)? with open items in signoff/pending)$' ||
     fail "summary" "$signoff/summary.txt does not end the run with SIGN-OFF PASS or OPEN"
 if grep -q '^FAIL' "$signoff/summary.txt"; then
     fail "summary" "$signoff/summary.txt lists a failed check"
@@ -296,8 +311,8 @@ for level in "${levels[@]}"; do
     done
     if [[ -s $open_dir/open_$level.txt ]]; then
         take "$level" open_items.txt "$open_dir/open_$level.txt" "bash scripts/handoff.sh (open items of signoff/pending)"
-        # Name the report that the list was read from, not the temporary copy
-        source_of[$level/open_items.txt]="$signoff/$level/report.json"
+        # Name what the list was read from, not the temporary copy
+        source_of[$level/open_items.txt]="$signoff/$level/report.json and signoff/pending"
     fi
     folder=${flat_timing_of[$level]:-}
     if [[ -n $folder ]]; then

@@ -106,6 +106,14 @@ run_case top_check scripts/handoff.sh HANDOFF_BUILD="$build" HANDOFF_SIGNOFF="$w
     HANDOFF_OUT="$work/top_check/handoff" HANDOFF_WORK="$work/top_check/handoff_work"
 expect_fail top_check HANDOFF "^FAIL own-latency: "
 
+# Leave an own check of the top open that signoff/pending does not list
+link_copy "$signoff" "$work/unlisted_own/signoff"
+rm "$work/unlisted_own/signoff/summary.txt"
+sed 's/^PASS latency /OPEN latency /' "$signoff/summary.txt" > "$work/unlisted_own/signoff/summary.txt"
+run_case unlisted_own scripts/handoff.sh HANDOFF_BUILD="$build" HANDOFF_SIGNOFF="$work/unlisted_own/signoff" \
+    HANDOFF_OUT="$work/unlisted_own/handoff" HANDOFF_WORK="$work/unlisted_own/handoff_work"
+expect_fail unlisted_own HANDOFF "^FAIL own-latency: .* leaves latency open, which signoff/pending does not list"
+
 # Leave the top open on a goal that the pending list does not name
 link_copy "$signoff" "$work/unlisted_open/signoff"
 rm "$work/unlisted_open/signoff/txpwm/report.json"
