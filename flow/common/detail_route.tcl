@@ -81,12 +81,14 @@ set route_args [list -output_drc $build/reports/${output_stage}_drc.rpt -output_
 tee -variable route_log [list detailed_route {*}$route_args]
 
 # Repair antennas that the router's wires brought. A repair needs free sites, so the fill goes first and
-# returns after; each round costs another detailed route.
+# returns after; each round costs another detailed route. Repair to 20% under the limit, since the route after
+# a repair moves wires again: in run P32 a net repaired to the limit in the second round stood at a Metal2 ratio
+# of 210 against 200 after it.
 set rounds 0
-while {[check_antennas -report_file $build/reports/${output_stage}_antennas.rpt] && $rounds < 2} {
+while {[check_antennas -report_file $build/reports/${output_stage}_antennas.rpt] && $rounds < 3} {
     incr rounds
     remove_fillers
-    repair_antennas -iterations 5
+    repair_antennas -iterations 5 -ratio_margin 20
     filler_placement $fill_masters
     global_connect
     tee -variable route_log [list detailed_route {*}$route_args]
