@@ -41,10 +41,10 @@ proc clock_group {name} {
   if {$name in $::clock_buffers} {
     return clock_buffer
   }
-  if {[regexp {^clock_delay_[a-z]+_[0-9]+_[0-9]+$} $name]} {
+  if {[regexp {^clock_delay_[a-z_]+_[0-9]+$} $name]} {
     return clock_delay
   }
-  if {[regexp {^clock_region_[a-z]+_[0-9]+$} $name]} {
+  if {[regexp {^clock_region_[a-z_]+(_[0-9]+)?$} $name]} {
     return clock_region
   }
   return ""
@@ -139,7 +139,8 @@ foreach inst [$block getInsts] {
 
   # Mark a fixed clock cell by a square of 10 um, but a delay cell by one of 6 um, since it stands a few um from
   # its region root and is drawn over it. Label a region root 16 um above its centre, clear of the wires that run
-  # level with the roots, except in the north strip, where the label would pass the die's edge.
+  # level with the roots, except in the north strip, where the label would pass the die's edge, and except the
+  # register file's gate roots, which stand beside the taps and branches and take their labels below.
   if {$clock && [set group [clock_group $name]] ne ""} {
     lappend marks [mark $group $inst [expr {$group eq "clock_delay" ? 6 : 10}]]
     dict incr clock_marks $group
@@ -148,7 +149,9 @@ foreach inst [$block getInsts] {
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units + 8}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-      if {![string match north_* $region]} {
+      if {[string match *gate* $region]} {
+        set y [expr {$y - 24}]
+      } elseif {![string match north_* $region]} {
         set y [expr {$y + 16}]
       }
       lappend labels [format "label\t%.2f\t%.2f\t%.2f\t%.2f\t%s" $x $y $x $y $region]

@@ -43,8 +43,8 @@ TOP_UNITS = [
     ("ECO clock leaves", "clock", r"eco_mask_clock_leaf_\d+"),
     ("clock trunk, H-tree and feeds", "clock",
      r"clock_(trunk|root|branch_(west|east)|tap_\d|tile_\d|bank_feed_(west|east)|bank_(west|east))"),
-    ("clock delay stages", "clock", r"clock_delay_[a-z]+_\d+_\d+"),
-    ("clock region roots", "clock", r"clock_region_[a-z]+_\d+"),
+    ("clock delay stages", "clock", r"clock_delay_[a-z_]+(_\d+)?_\d+"),
+    ("clock region roots", "clock", r"clock_region_[a-z_]+(_\d+)?"),
     ("SRAM output buffers", "cells", r"sram_dout_buffer_\d+"),
 ]
 
