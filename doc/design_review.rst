@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, and reviewed again later by working concrete cases through it.
 Each row gives the failing case, its severity, the fix and the test or run that covers it.
-Rows R1 to R8 come from the first review, rows S1 to S5 from the second, rows D1 and D2 from faults found while the specification was written, rows F1 onwards from the first sign-off runs of the routed top (run P5), whose fixes changed the RTL before its freeze, rows M1-1 to M1-4 from the review of change M1, the transmit channel mask of release 1.1, and rows P1-1 to P1-3 from the review of change P1, release 2.0.
+Rows R1 to R8 come from the first review, rows S1 to S5 from the second, rows D1 and D2 from faults found while the specification was written, rows F1 onwards from the first sign-off runs of the routed top (run P5), whose fixes changed the RTL before its freeze, rows M1-1 to M1-4 from the review of change M1, the transmit channel mask of release 1.1, rows P1-1 to P1-3 from the review of change P1, release 2.0, and rows S1-1 to S1-5 from the review of change S1, release 3.0 at 150 MHz.
 Rows M1-1 to M1-4 name release 1.1's sign-off configuration ``txpwm_mask`` and its ECO, whose files are at commit 4d89ce1.
 Since the mask was folded into the main sources (commit a500415), the sign-off configurations of both levels run the mask's bench runs, and the top's plants the mask faults.
 
@@ -146,3 +146,28 @@ Since the mask was folded into the main sources (commit a500415), the sign-off c
      - low
      - No design change. The released pipeline measures 10 cycles (run P13), one edge under the table's first estimate, and release 2.0 keeps it.
      - own check ``latency`` on the routed top, 10 cycles for all 608 output bits in run P26
+   * - S1-1
+     - Stage use was quoted two ways, as path delay alone for the lane stages and with the setup time for the SRAM read, so stage 6 read either 89.1% or 108.9% of 6.666 ns, and a designed early SRAM clock would have counted as a third kind of credit. The stage balance check itself counted from the launching register's output, not its clock pin, and so left out 0.3 to 0.5 ns of clock-to-output in every stage.
+     - medium
+     - Stage use is defined once, as the stage balance check measures it: from the launching clock pin (the macro's ``A_CLK`` for an SRAM read) to data arrival plus setup, over the period, with uncertainty, clock variation and skew left out. The check now reads the launch at the register's clock pin (specification, Pipeline). The retiming goal was set from slack: release 2.0's routed tile missed by 0.546 ns at 6.666 ns.
+     - baseline run P27 (each lane stage's use, slack and depth at placement, and release 2.0's routed tile read at 6.666 ns), and the routed stage balance of release run P33 (81.9% to 86.8% for lane stages 1 to 6, SRAM read 89.5%)
+   * - S1-2
+     - The energy goal mixed a 150 MHz clock with activity recorded at 135 MHz, so data-net power read about 1 mW low, fifty times the margin by which the goal sat below release 2.0's energy.
+     - medium
+     - The workload run takes ``+period_ns=6.666``, which the locked bench reads, and sign-off adds the design's period to every run that names none. The goal is release 2.0's own 83.92 pJ a channel-interval.
+     - sign-off power at the workload in run P33, 91.7 mW and 76.4 pJ a channel-interval, with the workload run at 6.666 ns in its record
+   * - S1-3
+     - The frozen tile outline leaves about 2.2% of the tile's cell area for sizing, hold cells and flops that a moved stage boundary adds.
+     - medium
+     - Each change states what it adds at placement. The lane retiming added 36 flops and took about 12,800 um2 of logic out, and the tile's smaller clock tree about 6,000 um2 of buffers, so the tile fell below the band's lower end instead, which stays open with its figure and cause in ``signoff/pending``.
+     - own check ``outline`` at the baseline (P27, 54.3% at placement and 58.0% routed) and on the routed tile of run P33 (53.4%, open)
+   * - S1-4
+     - At the energy goal the top draws about 11% more current at 150 MHz, so a level at over 0.90% of static drop in release 2.0 would exceed its 1.0% share. The measured drops make it a case that does not occur.
+     - low
+     - None in the design.
+     - sign-off ``ir`` at both levels in run P33: 0.12% (1.45 mV) at the top and 0.04% (0.53 mV) in the tile
+   * - S1-5
+     - The period budgets left out terms: the SRAM read's zero-forcing gate, the derate in the quoted 5.30 ns access, and clock variation and local skew in the lane budget.
+     - low
+     - The SRAM read is budgeted with the derated access, the gate, the register's setup and the uncertainty, and each lane stage with setup, uncertainty, clock variation and skew. The terms of the worst SRAM read and lane paths are listed in the run records.
+     - runs P27 and P28 (SRAM read terms at global route before and after its registers moved to the pins) and the worst paths of both levels at both corners in ``runs/paths`` from run P33

@@ -6,7 +6,7 @@ It is a rectangle of 2998.08 by 1198.26 um with four routed tiles and 16 SRAM ma
 The ports and registers are described in the interface description (Tethys-TXPWM interface), and the function in the specification (Tethys-TXPWM specification).
 
 Every figure below comes from run P13, the ``make signoff`` that signed off release 1.0 with SIGNOFF PASS at both levels, unless a table says otherwise.
-Release 1.1 is the same block with the transmit channel mask added as an ECO, and release 2.0 the block built again with that mask, its configuration registers behind clock gates and a designed clock distribution; what changes for you is given under Release 2.0 and Release 1.1 below.
+Release 1.1 is the same block with the transmit channel mask added as an ECO, release 2.0 the block built again with that mask, its configuration registers behind clock gates and a designed clock distribution, and release 3.0 the same block closed at 150 MHz; what changes for you is given under Release 3.0, Release 2.0 and Release 1.1 below.
 Positions are in um from the lower left corner of the block in its delivered orientation (R0), times in ns.
 
 Views
@@ -14,9 +14,9 @@ Views
 
 ``make signoff`` builds both levels from the repository and the installed tools and runs their sign-off.
 ``make handoff`` then takes the views of the signed-off build, exports the constraints, checks their timing against sign-off and copies everything to ``build/handoff/LEVEL/``, and it stops if sign-off did not pass.
-The views of release 2.0 come from the main sources (run P26 at commit f534afd).
-Those of the earlier releases come from a checkout of their release commits, 88f7cd5 for release 1.0 and 4d89ce1 for release 1.1, and the README (Earlier releases) gives the commands.
-Sign-off at those commits now fails its lock check, because the locked testbench is the one that the main sources hold since the mask was folded in, so ``make handoff`` there stops.
+The views of release 3.0 come from the main sources (run P33).
+Those of the earlier releases come from a checkout of their release commits, 88f7cd5 for release 1.0, 4d89ce1 for release 1.1 and dc3ceab for release 2.0, and the README (Earlier releases) gives the commands.
+Sign-off at the commits of releases 1.0 and 1.1 now fails its lock check, because the locked testbench is the one that the main sources hold since the mask was folded in, so ``make handoff`` there stops; at release 2.0's commit the lock check passes.
 You integrate the top, ``txpwm``.
 The tile's folder, ``build/handoff/txpwm_tile/``, holds the same views of ``txpwm_tile``, which you need only to analyze the top flat or to run LVS from netlists, since the top's netlist instantiates the tile four times.
 
@@ -60,6 +60,94 @@ The tile's folder, ``build/handoff/txpwm_tile/``, holds the same views of ``txpw
      - ``manifest.txt``
      - Checking that the views you hold come from one build. It lists each delivered file with its size, SHA-256 checksum, source and the command that made it, and the commit of the checkout that ran the hand-off.
      -
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0 closed with ``clk`` at 6.666 ns (150.0 MHz), with the same function, ports, registers and cycle timing.
+Its figures below come from run P33, the ``make signoff`` from a clean checkout with an empty ``build/``, and ``make handoff`` writes its views to ``build/handoff/txpwm/`` and ``build/handoff/txpwm_tile/`` under the same file names.
+Where this section gives a figure it replaces the earlier releases' for release 3.0.
+
+You may clock the block at any period down to 6.666 ns.
+The port budgets that are given in ns stay as they were: ``fire`` 3.3 ns, ``tx_code`` 2.6 ns and the APB ports 8 ns against ``pclk``, each from the clock's mean arrival at the block's registers.
+The other functional ports take half a period, now 3.333 ns, and the bounds on the resets and on the paths between ``clk`` and ``pclk`` are one ``clk`` period, now 6.666 ns.
+The timing views and constraints are written at 6.666 ns, so time the block against them with your own clock period when it is longer.
+
+The outline, the tiles' places, the supply straps and the ``tx_code``, clock and reset pins are release 2.0's.
+Each tile chain's ``scan_out`` port now stands on the north edge above its tile's own ``scan_out`` pin, next to its ``scan_in`` port, where release 2.0 had all the ``scan_out`` ports at the west corner, and the pin placer sets the other north pins around them, so take every position from the delivered abstract.
+
+.. list-table:: Insertion delay of release 3.0 in ns, min / mean / max (run P33, ``scripts/insertion_delay.tcl``, sign-off's parasitics)
+   :header-rows: 1
+   :widths: 34 10 19 19 18
+
+   * - Sinks
+     - Count
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``, registers of the top
+     - 2936
+     - 1.327 / 1.883 / 2.271
+     - 0.849 / 1.196 / 1.447
+     - 0.586 / 0.813 / 0.985
+   * - ``clk``, block output registers among them
+     - 608
+     - 1.645 / 1.665 / 1.690
+     - 1.052 / 1.064 / 1.079
+     - 0.722 / 0.730 / 0.739
+   * - ``clk``, SRAM clock pins
+     - 16
+     - 1.515 / 1.568 / 1.622
+     - 0.959 / 0.994 / 1.031
+     - 0.651 / 0.676 / 0.700
+   * - ``clk``, tile clock pins
+     - 4
+     - 0.853 / 0.868 / 0.889
+     - 0.544 / 0.557 / 0.574
+     - 0.372 / 0.383 / 0.396
+   * - ``clk``, tile registers, pin plus the insertion in the tile's view
+     - 4 tiles
+     - 1.888 / 2.028 / 2.172
+     - 1.195 / 1.286 / 1.381
+     - 0.808 / 0.876 / 0.946
+   * - ``pclk``, registers
+     - 54
+     - 0.330 / 0.332 / 0.335
+     - 0.206 / 0.208 / 0.210
+     - 0.137 / 0.139 / 0.141
+
+The reference of the port budgets is the mean over the top's registers, 1.883 ns at slow, 1.196 ns at typical and 0.813 ns at fast for ``clk`` and 0.332, 0.208 and 0.139 ns for ``pclk``, and it replaces release 2.0's.
+The registers behind the register file's clock gates now have tree roots of their own and are clocked with their strips' other registers (specification, Clock distribution of the top).
+
+.. list-table:: Power of release 3.0 at the bench's workload, recorded at 6.666 ns (run P33, ``scripts/power_breakdown.py`` on sign-off's report)
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0 (P26, 135 MHz)
+     - Release 3.0 (P33, 150 MHz)
+   * - Whole block
+     - 90.6 mW
+     - 91.7 mW
+   * - Energy a channel-interval, power times the period over 8
+     - 83.92 pJ
+     - 76.37 pJ
+   * - Four tiles
+     - 67.3 mW (16.82 mW each)
+     - 65.4 mW (16.36 mW each)
+   * - Top's clock network: trees, fixed trunk cells, delay stages and clock gates
+     - 10.7 mW
+     - 12.1 mW
+   * - Top's registers
+     - 9.8 mW
+     - 10.9 mW
+   * - Top's other logic, repair buffers included
+     - 2.4 mW
+     - 2.8 mW
+   * - 16 SRAMs, an estimate as under Power
+     - 0.42 mW
+     - 0.43 mW
+
+The energy a channel-interval is 76.4 pJ in release 3.0 against 83.92 pJ in release 2.0, and the static drop is 0.12% (1.45 mV) at the top and 0.04% (0.53 mV) in the tile.
 
 Release 2.0
 -----------
@@ -377,7 +465,7 @@ The block was timed at 1.08 V in its slow corner with no drop applied, so the lo
 Clocks
 ------
 
-``clk`` (135 MHz) and ``pclk`` (50 MHz) are asynchronous, and the block synchronizes between them itself.
+``clk`` (150 MHz at most in release 3.0, 135 MHz before) and ``pclk`` (50 MHz) are asynchronous, and the block synchronizes between them itself.
 Each reaches its registers through a clock tree inside the block, and the tile registers through the tile's tree behind its ``clk`` pin.
 The table gives the insertion delay at each kind of sink as sign-off counts it, from the input of the ``sg13g2_buf_4`` that the constraints put on each clock port, and midway between the early and late arrival with 5% OCV.
 The ``clk`` pin presents 0.14 pF, because the tree's first buffer sits about 1 mm from the pin, and ``pclk`` presents 0.03 pF.
@@ -499,7 +587,7 @@ Resets
 ``rst_n`` and ``preset_n`` are active low.
 Each may assert at any time, asynchronously, and is released through a two-flop synchronizer inside the block, so you can release it at any time too.
 Neither has a budget outside the block.
-Inside it, the path from each pin is bounded to one ``clk`` period (7.407 ns) and has no removal check, because the synchronizers re-time the release.
+Inside it, the path from each pin is bounded to one ``clk`` period (6.666 ns in release 3.0, 7.407 ns before) and has no removal check, because the synchronizers re-time the release.
 Both clocks must run while either reset is low.
 What each reset clears is given in the specification (Clocks and resets).
 
@@ -640,7 +728,7 @@ Both levels were signed off in the modes ``func`` and ``shift``, with extracted 
    * - Clock uncertainty
      - 0.22 ns for setup and 0.05 ns for hold, on both clocks in both modes
    * - Periods
-     - ``clk`` 7.407 ns and ``pclk`` 20 ns in ``func``, both 40 ns in ``shift``
+     - ``clk`` 6.666 ns (7.407 ns before release 3.0) and ``pclk`` 20 ns in ``func``, both 40 ns in ``shift``
    * - Clock pin slew at typical
      - at most 150 ps (94.4 ps measured)
    * - Port registers around the reference
@@ -695,3 +783,5 @@ Known weaknesses
 - The abstract carries no antenna figures (Placement and routing).
 - The tile's timing view reads the tile registers' insertion 0.04 to 0.09 ns early at slow (Clocks).
 - The SRAM arrays have no self-test and can be tested only over APB, with one pattern for all lanes (SRAMs).
+- In release 3.0 the locked testbench's collide run and reset sweep do not finish at 6.666 ns, because with ``pclk`` at three ``clk`` periods its write alignment waits thousands of cycles, so sign-off runs them at 7.407 ns and the own check that runs them at 6.666 ns stays open (``signoff/pending``).
+- In release 3.0 the routed tile fills 53.4% of its frozen core, under the band of 57% to 59% that the outline was sized for, and that item stays open (``signoff/pending``).

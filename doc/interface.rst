@@ -3,8 +3,10 @@ Tethys-TXPWM interface
 
 This is what you see at the ports and registers of ``txpwm``.
 The function behind the edge codes is in the specification (Tethys-TXPWM specification, Function).
-Release 2.0 has the ports, registers and port timing of release 1.1, so where this description says release 1.1 it holds for release 2.0 too.
-Its configuration registers stand behind clock gates, which change neither the cycle in which a write takes effect nor any read.
+Releases 2.0 and 3.0 have the ports, registers and port timing of release 1.1, so where this description says release 1.1 it holds for them too.
+Their configuration registers stand behind clock gates, which change neither the cycle in which a write takes effect nor any read.
+Release 3.0 runs ``clk`` at up to 150 MHz, where the earlier releases ran at up to 135 MHz.
+Every latency and wait below that counts core or APB cycles is the same in every release, so a chip can clock release 3.0 at 135 MHz as it clocked release 2.0.
 
 Ports
 -----
@@ -21,7 +23,7 @@ Ports
      - in
      - 1
      - 
-     - core clock, 135 MHz
+     - core clock, at most 150 MHz (135 MHz before release 3.0)
    * - ``rst_n``
      - in
      - 1

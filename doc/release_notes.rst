@@ -1,6 +1,80 @@
 Tethys-TXPWM release notes
 ==========================
 
+Release 3.0
+-----------
+
+Release 3.0 is the 150 MHz speed grade: release 2.0's block closed with ``clk`` at 6.666 ns (150.0 MHz) where release 2.0 was closed at 7.407 ns.
+The function, register map, pins, outline and cycle timing are release 2.0's, with latency 10 and ``FIRE_TO_CODE`` 29, so a chip clocking the block at 135 MHz sees no difference in cycles.
+The locked testbench passes unchanged at both levels, two of its runs at 7.407 ns (open items below).
+
+What changes:
+
+- Each of the lane's two level searches makes its comparisons one stage ahead of the stage that picks the steps, which took stages 5 and 6 from 104.1% and 100.8% of 6.666 ns to 85.4% and 83.7% with no edge added (specification, Pipeline).
+- Each SRAM's data registers and zero-forcing gates stand at its data pins, placed by script, and the SRAM output buffers are gone, so the SRAM read takes 89.5% of the period from the macro's own clock pin (specification, Floorplan).
+- The tile's clock tree takes leaf buffers of ``sg13g2_buf_4`` without dummy loads, which pays for most of the faster clock's energy; the top's leaf trees were given ``sg13g2_buf_4`` leaves too, but the builder took them for only 32 of 901 buffers (specification, Power).
+- The register file's clock gates have tree roots of their own, so their registers are clocked with their strips', and the top's delay stages are derived again from the retimed tile's insertion (specification, Clock distribution of the top).
+- Each tile chain's ``scan_out`` port stands above its tile pin (integration notes, Release 3.0).
+
+The figures below are run P33's, the ``make signoff`` from a clean checkout of commit 255806a with an empty ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (P26)
+     - Release 3.0 (P33)
+   * - ``clk`` period, both levels
+     - 7.407 ns (135 MHz)
+     - 6.666 ns (150.0 MHz)
+   * - Setup at slow, tile and top
+     - +0.195 ns, +0.167 ns
+     - +0.515 ns, +0.058 ns
+   * - Hold at fast, tile and top
+     - +0.047 ns, +0.051 ns
+     - +0.043 ns, +0.048 ns
+   * - Throughput
+     - 1.080 G channel-intervals per second
+     - 1.200 G channel-intervals per second
+   * - Power at the workload, and energy a channel-interval
+     - 90.6 mW, 83.92 pJ
+     - 91.7 mW, 76.37 pJ (goal at most 83.92 pJ)
+   * - Tile power
+     - 16.82 mW
+     - 16.36 mW, its clock tree 5.21 mW against 6.62 mW
+   * - Lane stages, routed, as the corrected stage balance check reads them
+     - 81.8% to 93.7% of 7.407 ns (release 2.0's tile read again)
+     - 81.9% to 86.8% of 6.666 ns
+   * - SRAM read
+     - 98.2% of 7.407 ns
+     - 89.5% of 6.666 ns
+   * - ``clk`` insertion, mean over the top's registers at slow (at most 2.20 ns)
+     - 1.845 ns
+     - 1.883 ns
+   * - Tile ``clk`` pins at slow
+     - 0.861 to 0.876 ns
+     - 0.853 to 0.889 ns
+   * - Output skew, slow / typical / fast
+     - 0.054 / 0.036 / 0.028 ns
+     - 0.047 / 0.028 / 0.018 ns
+   * - Static IR drop, top and tile
+     - 0.15%, 0.06%
+     - 0.12%, 0.04%
+   * - Tile utilization after routing
+     - 57.7%
+     - 53.4% (open)
+   * - Logic cells, tile and top
+     - 18,875 and 10,429
+     - 17,072 (1,722 flops) and 10,429
+
+Both levels pass their whole ``signoff run`` (SIGNOFF PASS, every goal met), and ``make handoff`` handed both off after the run.
+The run as a whole ended ``SIGN-OFF OPEN`` on two own checks.
+
+Open in release 3.0, and listed in ``signoff/pending``:
+
+- The locked testbench's collide run and reset sweep stop at their watchdog at 6.666 ns, since with ``pclk`` at three ``clk`` periods its write alignment waits thousands of cycles for the ``pclk`` phase; the design's bench runs both at 7.407 ns, where they pass, and ``scripts/bench_ratio.sh`` runs them at 6.666 ns in ``make signoff``.
+- The routed tile fills 53.4% of its frozen core, under the band of 57% to 59%, because the retiming and the smaller clock tree took cells out.
+
 Release 2.0
 -----------
 

@@ -4,12 +4,12 @@ Tethys-TXPWM specification
 Tethys-TXPWM turns one stored transmit waveform into 32 channels of five-level PWM edge codes for a high-voltage pulser array.
 Software loads a waveform table and a PWM carrier table over APB3 between firings.
 On a fire strobe every channel plays the waveform after its own focusing delay, scaled by its own apodization, and the block sends one 19-bit edge code per channel and interval to the driver array.
-The block is built in IHP SG13G2 as the top level ``txpwm`` with four instances of the hardened tile ``txpwm_tile`` and 16 single-port SRAMs, and it runs at 135 MHz at the slow corner.
+The block is built in IHP SG13G2 as the top level ``txpwm`` with four instances of the hardened tile ``txpwm_tile`` and 16 single-port SRAMs, and it runs at 150 MHz at the slow corner.
 
 The ports and registers, and the outcome wherever requests meet, are given in the interface description (Tethys-TXPWM interface).
 This document gives the function bit-exactly, the pipeline, the clocks and resets, and the floorplan.
-It describes release 1.0, and release 1.1, which adds the transmit channel mask as an ECO on release 1.0's routed top level.
-The main sources hold release 1.1's function, with the mask in the RTL.
+It describes release 1.0, release 1.1, which adds the transmit channel mask as an ECO on release 1.0's routed top level, release 2.0, which builds the top again with that mask and a designed clock distribution, and release 3.0, the same block closed at 150 MHz where the earlier releases ran at 135 MHz.
+The function, the register map, the pins and the cycle timing are the same in releases 1.1 to 3.0, and the main sources hold release 3.0.
 Where the releases differ, the text says which release a rule applies to.
 The reference model ``model/txpwm_model.py`` implements the function section of this document.
 
@@ -22,7 +22,7 @@ Names and sizes
    * - Item
      - Value
    * - Core clock ``clk``
-     - 7.407 ns (135 MHz), 40 ns in scan shift
+     - 6.666 ns (150 MHz) in release 3.0, 7.407 ns (135 MHz) in releases 1.0 to 2.0, 40 ns in scan shift
    * - APB clock ``pclk``
      - 20 ns (50 MHz), asynchronous to ``clk``, 40 ns in scan shift
    * - Modes
@@ -55,7 +55,7 @@ Time base
 
 A firing is timed by the sequencer count ``T``, which is -16 in the first core cycle after the fire strobe is accepted and rises by one every cycle.
 Each lane serves its channels round robin: channel ``S*l + c`` is served in the cycles with ``T mod S = c``, so every channel gets one interval every ``S`` cycles.
-An interval is 64 units of 1/16 core cycle each (462.9 ps at 135 MHz).
+An interval is 64 units of 1/16 core cycle each (416.6 ps at 150 MHz).
 
 A channel's waveform is delayed by its 13-bit focusing delay ``d`` (0 to 8191 core cycles).
 Table point ``k`` of a channel falls at ``T = d + 4k``.
@@ -235,43 +235,43 @@ Latency counts ``clk`` edges from the top's read-address register to the block o
    * - Step
      - Edges
      - Register reached
-     - Use of the period at 6.666 ns
+     - Use of 6.666 ns, routed (run P33)
    * - SRAM read
      - 2
      - SRAM data register (top), where zero samples are forced
-     - see run record
+     - 89.5%
    * - Crossing into the tile
      - 1
      - tile input register
-     -
+     - 22.8%, listed apart
    * - Lane stage 1: multiply, point value and read of the previous point value
      - 1
      - point register
-     - see run record
+     - 86.8%
    * - Lane stage 2: thresholds, numerators, denominator and the first quotient bit
      - 1
      - divider register
-     - see run record
+     - 85.1%
    * - Lane stage 3: non-restoring divide, quotient bits 2 and 3
      - 1
      - divider register
-     - see run record
+     - 83.1%
    * - Lane stage 4: quotient bits 4 and 5, read of the selector state, the target laid out before the phase boundary and its segments compared with the ready times
      - 1
      - divider and selector registers
-     - see run record
+     - 81.9%
    * - Lane stage 5: last quotient bit, steps picked before the phase boundary, crossings placed against the boundary and their segments compared with the ready times after those steps
      - 1
      - selector register
-     - see run record
+     - 85.4%
    * - Lane stage 6: steps picked after the phase boundary, code and state write
      - 1
      - tile output register of the channel, loaded in its slot
-     - see run record
+     - 83.7%
    * - Crossing out of the tile
      - 1
      - block output register (south strip), loaded in the cycle after the slot
-     -
+     - 32.4%, listed apart
    * - Total
      - 10
      - at most 16
@@ -285,8 +285,11 @@ Any change of stage count changes ``FIRE_TO_CODE`` by the same number of edges, 
 The point value ``e_prev`` is read in stage 1 and written at the end of stage 2.
 The selector state is read in stage 4 and written at the end of stage 6, so round-robin service with ``S >= 3`` needs no bypass, which both legal sizes meet.
 The stage split follows the logic depth measured at the slow corner, so that every lane stage uses 60% to 100% of the period.
+Use counts from the launching register's clock pin to the capturing register's data arrival plus its setup time, over the period, and leaves out the uncertainty, clock variation and skew, which the slack counts.
+An SRAM read counts from the macro's clock pin, so a macro clocked early gains slack but no use.
 
-Each of the two step searches of the level selector is split over two stages.
+Release 3.0 splits each of the two step searches of the level selector over two stages.
+At 6.666 ns release 2.0's lanes missed in stages 5 and 6 (104.1% and 100.8% of the period, run P27), whose compares fanned out to every slot's state and code.
 The stage before the search compares the segment ends and starts with the ready time and with the ready time after one pulse width, and registers only the comparison results, and the search stage then picks the steps and their times with multiplexers.
 A segment start after one and two pulse widths is its start plus ``P`` and ``2P`` wherever the segment can take a step, so one comparison of the starts selects all three times.
 This holds only while MINPW is the same in every stage of the lane, which it is, because MINPW is written only while the block is idle.
@@ -344,6 +347,11 @@ Clocks and resets
 ``clk`` and ``pclk`` are asynchronous.
 The only crossing is the APB bridge: a four-phase request and acknowledge with two-flop synchronizers each way, and the held address, data and direction qualified by the synchronized request.
 A synchronized copy of the core's ready state goes to the APB side.
+
+Release 3.0 is timed with ``clk`` at 6.666 ns (150.0 MHz) and ``pclk`` at 20 ns.
+Every figure given in core cycles is the same as in the releases timed at 7.407 ns, so the block also serves a chip that clocks it at 135 MHz.
+At 150 MHz ``pclk`` is 3.0003 core cycles, and its phase against ``clk`` moves by 2 ps a ``pclk`` cycle.
+The crossing takes any phase, since every signal that it passes is a level held until the other side acknowledges it.
 
 Core reset ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~
@@ -430,68 +438,77 @@ The trunk, root, branch and tap nets carry a non-default rule of double width an
 The central channel carries no clock, and each half of the output bank is the mirror image of the other.
 
 The sinks of the top fall into 16 regions: above each tile its north strip, its interface strip with the gaps between SRAM columns, and its SRAM column pair (both SRAMs and their data registers), and below each tile a quarter of the output bank (eight channels with their clock gates and the bank's slot registers there).
-A region's root (``clock_region_NAME``, ``sg13g2_buf_8``) is placed by script, and the tree builder adds the leaf tree under it of ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with at most 8 sinks a buffer (Liberty's fanout limit) within 60 um.
+A region's root (``clock_region_NAME``, ``sg13g2_buf_8``) is placed by script, and the tree builder adds the leaf tree under it of ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with at most 8 sinks a leaf (Liberty's fanout limit) within 60 um.
 The north strip is split at the same band edges as the interface strip, because one leaf tree across the whole strip was 2.05 ns deep at the slow corner (run P22).
 Every net behind a clock gate gets its own leaf tree, which the builder does not balance against the others.
 
-A register that exchanges data with a tile must be clocked about when the tile's registers are, which is the tile pin's arrival plus the tile's own insertion, 0.95 to 1.15 ns at the slow corner in the tile's timing view, or 1.95 to 2.16 ns.
-Each region root above a tile therefore hangs from its tile's tap through a delay stage of ``sg13g2_dlygate4sd1_1`` cells, about 0.23 ns each at the slow corner with a root buffer as load.
-Its count is the tile registers' mean arrival (2.05 ns) less the root's own arrival without a stage (0.98 to 1.01 ns) and the region's leaf depth, in cells of 0.23 ns, rounded and taken down at a half.
-The leaf depths come from a trial of run P24 without delay cells, at the slow corner on placement estimates after the tree.
+The register file's clock gates take roots of their own, because their registers sit a gate and a leaf tree below the gate's clock pin.
+The gates of each tile band hang from that tile's tap, and the gates of the table gathers and of the channel selects, whose 30 and 64 registers each spread over the strip, from the first-level branch of their side, a buffer stage earlier.
+Each of these roots stands beside the tap or branch that feeds it, so that the tap or branch drives only a short wire and the four tile pins see the same load, and one delay cell ahead of it brings the gated registers to their strip's registers (run P31).
 
-.. list-table:: Delay stages (``clock_delay_stages`` in ``flow/txpwm/clock_plan.tcl``)
+A register that exchanges data with a tile must be clocked about when the tile's registers are, which is the tile pin's arrival plus the tile's own insertion.
+In release 3.0 the tile's own insertion is 1.04 to 1.28 ns at the slow corner in its timing view, 0.1 ns more than release 2.0's 0.95 to 1.15 ns, because the lanes' retiming moved registers and the tile's tree now takes leaf buffers of ``sg13g2_buf_4``.
+With the tile pins at about 1.05 ns, the tile registers' mean arrival is 2.21 ns.
+Each region root above a tile therefore hangs from its tile's tap through a delay stage of ``sg13g2_dlygate4sd1_1`` cells, about 0.25 ns each at the slow corner with a root buffer as load.
+Its count is the tile registers' mean arrival less the root's own arrival without a stage (about 1.0 ns) and the region's leaf depth, in cells of 0.25 ns, rounded and taken down at a half.
+The leaf depths come from a trial of run P31 at the slow corner on placement estimates after the tree.
+
+.. list-table:: Delay stages of release 3.0 (``clock_delay_stages`` in ``flow/txpwm/clock_plan.tcl``)
    :header-rows: 1
 
    * - Regions
      - Leaf depth below the root (ns)
-     - Delay cells
-     - Registers' mean arrival (ns)
+     - Delay cells (release 2.0)
+     - Registers' mean arrival (ns), run P31 trial
    * - North strips above tiles 0 and 3
-     - 0.53 to 0.55
-     - 2
-     - 1.99 to 2.00
+     - 0.54 to 0.56
+     - 3 (2)
+     - 2.25 to 2.27
    * - North strips above tiles 1 and 2
-     - 0.67
-     - 1
-     - 1.91 to 1.93
+     - 0.59
+     - 1 (1)
+     - 1.88 to 1.90
    * - Interface strip above tile 0
      - 0.63
-     - 2
-     - 2.09
+     - 2 (2)
+     - 2.13
    * - Interface strips above tiles 1 to 3
-     - 0.71 to 0.84
-     - 1
-     - 1.97 to 2.08
+     - 0.62 to 0.77
+     - 2 (1)
+     - 2.13 to 2.29
    * - SRAM column pairs
-     - 0.61 to 0.63
-     - 2
-     - 2.05 to 2.07
+     - about 0.7 to the data registers
+     - 2 (2)
+     - 2.10 to 2.16
+   * - Register file gate roots
+     - the gate and its leaf tree
+     - 1 (none in release 2.0)
+     - gated registers 2.16 to 2.35
    * - Output bank quarters
      - from the bank feeds
-     - 0
-     - 1.95 to 2.01 (output registers)
+     - 0 (0)
+     - 1.99 to 2.04 (output registers)
 
-The north strips above the middle tiles take one cell, not two, because their registers exchange no data with a tile, and the lower mean keeps the top's insertion clear of its limit.
+The north strips above the middle tiles keep one cell, because their registers exchange no data with a tile, and the lower mean keeps the top's insertion clear of its limit.
 The output bank's quarters hang from the first-level points, and their gated leaf trees put the output registers within 0.05 ns of each other at placement, about when the tile registers that launch the codes are clocked.
 
-.. list-table:: Expected ``clk`` arrival at the slow corner (run P24, placement estimates after the tree)
+.. list-table:: ``clk`` arrival at the slow corner, routed top of run P33
    :header-rows: 1
 
    * - Sinks
      - Arrival (ns)
    * - Tile ``clk`` pins
-     - 0.999 to 1.005
+     - 0.853 to 0.889
    * - Tile registers, pin plus the tile's insertion
-     - 1.95 to 2.16
-   * - SRAM clock pins
-     - 1.74 to 1.77
-   * - Output registers
-     - 1.95 to 2.01
+     - 1.888 to 2.172 (mean 2.028), from the tile's timing view
    * - Mean over the top's registers, those behind the register file's gates included
-     - 2.04, at most 2.20 by the own check in ``make signoff``
+     - 1.883, at most 2.20 by the own check in ``make signoff``
 
-The SRAMs are clocked about 0.3 ns before their data registers, which gives their 5.4 ns read that time back.
-The registers behind the register file's clock gates are clocked up to 0.8 ns after the others, because their trees start below the gate.
+Each SRAM's data registers stand in the rows in front of its data pins (Floorplan), so the read from the macro's clock pin fits the period by itself, and the macro needs no designed early clock.
+The column's tree clocks the SRAMs about 0.14 ns before their data registers, which the read keeps as slack.
+The registers behind the register file's gates are clocked, on the mean, within 0.19 ns of their strips' other registers at slow, where release 2.0 clocked them up to 0.8 ns late, with the MASK0 and MASK1 registers the exception at 0.37 ns (``scripts/gated_registers.tcl``, run P33).
+The paths from and to those two registers have at least +1.675 ns of setup at slow and +0.055 ns of hold at fast, against the top's worst of +0.058 and +0.048 ns, so their late clock limits no path.
+The channel selects, within 0.19 ns, launch the top's worst setup path, to the read gather of APOD.
 Sign-off's figures are in the integration notes (Clocks).
 
 Floorplan
@@ -525,6 +542,11 @@ The result was snapped to the site and row grid and frozen at RTL freeze.
 
 The floorplan stages of both levels lay out these frozen sizes as fixed numbers, and the pins follow from them.
 Since release 2.0 the top's ``clk``, ``pclk`` and reset pins stand at the die's centre above the root of its clock H-tree (Clock distribution of the top), and the other north pins keep out of x = 1490 to 1530 um.
+Since release 3.0 each tile chain's ``scan_out`` port stands on the north edge straight above the tile's own ``scan_out`` pin, as the ``scan_in`` ports stand above theirs, because a port that the stitching drives has no load at the floorplan and the pin placer put them at the die's west corner, 2.6 mm from tile 3 (run P28).
+
+Since release 3.0 each SRAM's data registers, and the zero-forcing gates ahead of them, stand in the rows in front of its data pins, beyond the two rows of its tie cells.
+``flow/txpwm/sram_registers.tcl`` finds them after global placement from each ``A_DOUT`` pin's load, puts the gates in the first free row and the registers in the two rows beyond, alternating because the pins stand closer than a register's width, and the detailed placer legalizes them.
+Global placement had left some of them in the channels between SRAM columns, up to 300 um from their pins.
 Each stage prints the utilization of its rows and stops when the netlist no longer fits: the tile above 60% at floorplan (51.5% at freeze, and the tree and repair added 6.2 points up to routing), and the top above 40% of its strips' rows (32.0% at freeze, 52.2% after routing).
 
 .. list-table:: Outline at RTL freeze (run P4)
@@ -539,7 +561,7 @@ Each stage prints the utilization of its rows and stops when the netlist no long
    * - Interface strip
      - 80 high
    * - Tiles
-     - 4 x 724.80 wide, 729.54 high (528,771 um2 each), 57.7% utilization after routing
+     - 4 x 724.80 wide, 729.54 high (528,771 um2 each), 57.7% utilization after routing in release 2.0 and 53.4% in release 3.0
    * - Channels between tiles
      - 29.76 wide
    * - South strip
@@ -564,8 +586,15 @@ Power
 Power is sign-off's figure at the typical corner, with the activity of the testbench's sustained workload (run ``test=workload``, whole run) and each tile counted at its own sign-off figure.
 The tile takes 16.82 mW, so the four tiles take 67.28 mW of the top's power.
 Release 2.0 holds the top to at most 100.0 mW, a goal of its sign-off, against release 1.1's 105.8 mW.
+Release 3.0 keeps that goal and adds one on energy: the top's power at the workload times the period, over the 8 channel-intervals of a cycle, at most release 2.0's 83.92 pJ a channel-interval (90.635 mW x 7.407 ns / 8).
+Its workload runs with ``clk`` at 6.666 ns, so data nets toggle as often per second as they do at 150 MHz.
 
 Release 1.1's breakdown by unit (run P21) put 18.8 mW of the top's own 38.5 mW in its clock tree, built of ``sg13g2_buf_16`` at every level, and 4.9 mW in the configuration registers, clocked in every cycle though written only between firings.
 Release 2.0 therefore gates those registers and builds the top's clock distribution by script, with leaf trees of smaller buffers and no delay-buffer loops.
 Run P26 signed release 2.0 off at 90.6 mW: the four tiles and 16 SRAMs take 67.7 mW, the clock network 10.7 mW, the registers 9.8 mW and the other logic 2.4 mW.
 The configuration registers take 0.15 mW and their 74 clock gates another 0.15 mW, and the leaf trees of ``sg13g2_buf_8`` 9.5 mW of the clock network.
+
+At 150 MHz the same trees would have taken the top to about 100.7 mW, so release 3.0 recovers the energy in the clock trees before any logic is upsized.
+The tile's tree keeps its leaves at ``sg13g2_buf_4`` and the levels above at ``sg13g2_buf_8``, with no dummy loads, where the stock tree used 403 ``sg13g2_buf_8``, 136 ``sg13g2_buf_16`` and 209 dummy loads; this saves about a third of the tree's power at the same insertion (run P30).
+The top's leaf trees were given leaf buffers of ``sg13g2_buf_4`` in the same way, but the builder took them for only 32 of its 901 buffers, so the top's trees stay almost all ``sg13g2_buf_8`` (10.2 mW at 150 MHz, run P33).
+Run P33 signed release 3.0 off at 91.7 mW, 76.4 pJ a channel-interval: each tile takes 16.36 mW, and the top's clock network 12.1 mW, its registers 10.9 mW and its other logic 2.8 mW.

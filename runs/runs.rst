@@ -395,3 +395,75 @@ The record of each run is in the file that the last column names.
      - 18,875 (tile), 10,429 (top) logic cells; 85,377 placed cells at both levels
      - 57.7% (tile), 45.0% of rows (top)
      - ``p26_release_2_0.rst``
+   * - P27
+     - 2600e89
+     - tile, top
+     - release 2.0's RTL and scripts at 6.666 ns: tile to GDS, top with release 2.0's tile views to global route; stage use, slack and depth, the SRAM read and the top's paths under 0.3 ns recorded
+     - +0.357 (tile, flow's extracted timing), +0.072 (top at global route)
+     - 0
+     - +0.045 (tile), +0.053 (top at global route)
+     - 0
+     - 0 (tile)
+     - 18,876 (tile), 10,429 (top) logic cells
+     - 58.0% (tile), 45.3% of rows (top)
+     - ``p27_baseline_150mhz.rst``
+   * - P28, P29
+     - 2600e89 and following
+     - top
+     - SRAM data registers and gates at their pins, ``scan_out`` ports above their tile pins, register file gate roots; global route
+     - +0.231 (at global route)
+     - 0
+     - +0.051
+     - 0
+     - not run
+     - 10,429 logic cells, 4,768 buffers
+     - 45.2% of rows
+     - ``p28_top_closure_150mhz.rst``
+   * - P30
+     - 7da5ade
+     - tile, top
+     - tile tree of ``sg13g2_buf_4`` leaves without dummy loads, top to GDS; ``make signoff`` on the adopted build: tile passes all but ``record``, top fails coverage and mutants (extra testbench at 6.666 ns), levels and record; own checks fail ``outline`` and ``insertion_delay`` (tile pins 0.063 ns apart); power 90.2 mW
+     - +0.362 (tile), +0.236 (top)
+     - 0
+     - +0.041 (tile), +0.050 (top)
+     - 0
+     - 0
+     - 18,737 (tile), 10,429 (top) logic cells
+     - 56.6% (tile), 45.2% of rows (top)
+     - ``p30_clock_power.rst``
+   * - P31
+     - ad1e4a3, abebb78
+     - tile
+     - level searches split over two stages, with the tree of P30; to GDS
+     - +0.515
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 17,072 logic cells (1,722 flops)
+     - 53.4%
+     - ``p31_lane_retiming.rst``
+   * - P32
+     - abebb78
+     - all
+     - ``make signoff`` from a clean checkout with an empty ``build/``: tile to GDS and views, then the top's detailed route stopped on one antenna net after two repair rounds; the tile's ``signoff run`` on that build passes all but ``record``
+     - +0.515 (tile), +0.194 (top at global route)
+     - 0
+     - +0.043 (tile), +0.052 (top at global route)
+     - 0
+     - 0 (tile), 1 antenna net (top)
+     - 17,072 (tile), 10,429 (top) logic cells
+     - 53.4% (tile)
+     - ``p32_release_3_0_first.rst``
+   * - P33
+     - 255806a
+     - all
+     - ``make signoff`` from a clean checkout with an empty ``build/`` in 83 minutes: both levels SIGNOFF PASS with the period, throughput, energy (76.37 pJ) and power (91.7 mW) goals met; every own check passes but ``outline`` (tile at 53.4%) and ``bench_ratio``, both open in ``signoff/pending``, ``SIGN-OFF OPEN``; ``make handoff`` after it
+     - +0.515 (tile), +0.058 (top)
+     - 0
+     - +0.043 (tile), +0.048 (top)
+     - 0
+     - 0
+     - 17,072 (tile), 10,429 (top) logic cells; 78,717 placed cells at both levels
+     - 53.4% (tile), 45.0% of rows (top)
+     - ``p33_release_3_0.rst``

@@ -1,91 +1,114 @@
 # Tethys-TXPWM
 
 Tethys-TXPWM is the 32-channel five-level PWM transmit encoder of an ultrasound pulser chip.
-It plays one stored transmit waveform on 32 channels, each with its own focusing delay and apodization, and sends one 19-bit edge code per channel every four core cycles (1.08 G channel-intervals per second) to the high-voltage driver array.
-It is built in IHP SG13G2 at 135 MHz as the top level `txpwm`, which holds four instances of the hardened tile `txpwm_tile` and 16 SRAM macros.
-Release 1.1 added a per-channel transmit mask as an ECO on release 1.0's routed top.
-Release 2.0 is the top built again from the RTL with that mask, its configuration registers behind clock gates and a designed clock distribution, and it takes 90.6 mW at the workload against release 1.1's 105.8 mW.
+It plays one stored transmit waveform on 32 channels, each with its own focusing delay and apodization, and sends one 19-bit edge code per channel every four core cycles to the high-voltage driver array.
+It is built in IHP SG13G2 as the top level `txpwm`, which holds four instances of the hardened tile `txpwm_tile` and 16 SRAM macros.
+Release 3.0 runs at 150 MHz (1.20 G channel-intervals per second), the speed grade for a chip whose receive ADC runs at 50 MHz, with the function, pins and cycle timing of release 2.0.
+Release 2.0, at 135 MHz, was the top built again from the RTL with release 1.1's transmit mask, its configuration registers behind clock gates and a designed clock distribution, and release 1.1 had added the mask as an ECO on release 1.0's routed top.
 
-![Routed top level](runs/pictures/txpwm_2_0_routed.png)
+![Routed top level](runs/pictures/txpwm_3_0_routed.png)
 
-The picture shows the routed top level of release 2.0 (run P26): the waveform and carrier SRAMs stand in two rows of columns in the north with the APB, register file and sequencer logic around them, the four routed tiles below, and the output registers (purple) in the south strip.
+The picture shows the routed top level of release 3.0 (run P33): the waveform and carrier SRAMs stand in two rows of columns in the north with the APB, register file and sequencer logic around them and each SRAM's data registers in the rows in front of its pins, the four routed tiles below, and the output registers (purple) in the south strip.
 
-![Clock distribution of the top](runs/pictures/txpwm_2_0_clock.png)
+![Clock distribution of the top](runs/pictures/txpwm_3_0_clock.png)
 
-The second picture shows the top's `clk` distribution of release 2.0 (run P26): the trunk from the pin at the die's centre, the H-tree to the four tile pins (red), the feeds of the output bank down the channels (blue), the fixed buffers (black), the delay stages (orange) and the 16 region roots (green) under which the tree builder adds the leaf trees.
+The second picture shows the top's `clk` distribution of release 3.0 (run P33): the trunk from the pin at the die's centre, the H-tree to the four tile pins (red), the feeds of the output bank down the channels (blue), the fixed buffers (black), the delay stages (orange) and the region roots (green) under which the tree builder adds the leaf trees.
 
 ## Targets and results
 
-Figures of release 2.0 come from run P26: `SIGNOFF_RECORD=1 make signoff` on 8 threads from a clean checkout of commit f534afd with an empty `build/`, which built both levels from the RTL, ran `signoff run` at both levels (SIGNOFF PASS at each, the power goal included) and the own checks, and ended `SIGN-OFF PASS`.
-Figures of release 1.1's ECO'd top come from run P20, `make signoff` on the checkout of commit b84e37b with the build of run P19 kept, which signed off the ECO'd top and ran the own checks on it.
-The tile is release 1.0's, and its figures are those of run P13 again in run P26.
+Figures of release 3.0 come from run P33: `SIGNOFF_RECORD=1 make signoff` on 8 threads from a clean checkout of commit 255806a with an empty `build/`, which built both levels from the RTL, ran `signoff run` at both levels and the own checks, and ended `SIGN-OFF OPEN`: both levels at SIGNOFF PASS with every goal met, and every own check passing but the two that `signoff/pending` lists.
+Figures of release 2.0 come from run P26, the same command at commit f534afd, which ended `SIGN-OFF PASS` at 135 MHz.
 Timing is sign-off's, with extracted parasitics, 5% OCV and the kit's slow (1.08 V, 125 C) and fast corners.
-Earlier releases below says how you rebuild releases 1.0 and 1.1 from their commits, and run records are in `runs/`.
+Earlier releases below says how you rebuild releases 1.0 to 2.0 from their commits, and run records are in `runs/`.
 
-| Target | Specification | Tile | Release 1.1 top (P20) | Release 2.0 top | Source |
-|---|---|---|---|---|---|
-| Core clock at the slow corner, with OCV | 7.407 ns (135 MHz) | +0.195 ns setup slack | +0.232 ns setup slack | +0.167 ns setup slack | `signoff` slack, both modes |
-| Hold at the fast corner | met | +0.047 ns | +0.050 ns | +0.051 ns | `signoff` slack |
-| Flat timing across the tiles, port budgets included | met | | met at slow and fast in `func` and `shift`: +0.195 ns setup at slow and +0.050 ns hold at fast between registers, +0.055 ns hold into and +0.170 ns out of the tiles at fast, ports at least +0.328 ns setup (`scan_out`, slow) and +0.055 ns hold (`scan_in`, fast) | met at slow and fast in `func` and `shift`: +0.167 ns setup at slow and +0.051 ns hold at fast between registers, +0.086 ns hold into and +0.290 ns out of the tiles at fast, ports at least +0.305 ns setup (`scan_out`, slow) and +0.086 ns hold (`scan_in`, fast) | `scripts/flat_timing.sh` |
-| Throughput | 8 intervals per cycle, 1.08 G channel-intervals per second | | 8.000 intervals per cycle | 8.000 intervals per cycle, 1.080 G per second | bench run `test=workload` |
-| Latency, read-address register to block output register | at most 16 cycles, identical for every channel and interval | | 10 cycles for all 608 output bits | 10 cycles for all 608 output bits | `scripts/latency.tcl` |
-| Stage balance, routed | every lane stage 60% to 100% of the period | 75.0% to 89.1% | SRAM read 90.4%, tile crossings 15.9% and 23.1% | SRAM read 98.2%, tile crossings 15.6% and 4.7% (listed apart) | `scripts/stage_balance.tcl` |
-| Fanout of tile registers after routing | at most 32 sinks | at most 8 | | | `scripts/routed_fanout.tcl` |
-| Output skew across the 608 output registers | at most 0.5 ns | | 0.190 ns slow, 0.167 ns typical, 0.149 ns fast | 0.054 ns slow, 0.036 ns typical, 0.028 ns fast | `scripts/output_skew.sh` |
-| `clk` insertion, mean over the top's registers at slow | at most 2.20 ns (release 2.0) | | 2.646 ns (release 1.0's tree, P13) | 1.845 ns | `scripts/insertion_delay.tcl` |
-| Tile `clk` pin arrivals at slow | equal within 0.05 ns (release 2.0) | | 1.560 to 1.656 ns (P13) | 0.861 to 0.876 ns | `scripts/insertion_delay.tcl` |
-| Tile utilization | 58% | 57.7% after routing | | | `scripts/outline.tcl` |
-| Channels between tiles | at most 30 um | | 29.76 um | 29.76 um | `scripts/outline.tcl` |
-| Outline | about 2.5:1, long side east-west; die area at most 528,800 um2 (tile) and 3,592,500 um2 (top) | 724.80 x 729.54 um, 528,771 um2 | 2998.08 x 1198.26 um, 3,592,479 um2, 2.50:1 | as release 1.1 | `scripts/outline.tcl`, `signoff` goals |
-| Static IR drop | 1.0% per level | 0.06% | 0.21% | 0.15% | `signoff` ir |
-| DRC, LVS, antennas | clean, no waiver | clean | clean | clean | `signoff` drc, lvs, antenna |
-| Scan | every chain shifts | 4 chains of 421 or 422 flops | 21 chains, chain 18 at 758 flops | 21 chains: 16 through the tiles, four of 733 to 735 flops and one of 54 in the top; the tile reset pipeline flop passes a 0 | `scripts/scan_flush.sh` |
-| Known outputs after reset | no control output unknown | | `tx_code`, PREADY, PSLVERR and PRDATA known, MASK0 and MASK1 read 0 | as release 1.1 | `scripts/reset_xcheck.sh` |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` coverage |
-| Cells | tile 34,800 and top 18,000 at most | 18,737 logic cells | 12,665 logic cells | 10,429 logic cells with 106 clock gates, 85,377 placed cells at both levels | `signoff` size |
-| Power at the workload | none set; top at most 100.0 mW in release 2.0 | 16.8 mW a tile | 105.8 mW: clock 20.4, sequential 15.3, combinational 2.4, tiles and SRAMs 67.7 | 90.6 mW: clock 10.7, sequential 9.8, combinational 2.4, tiles and SRAMs 67.7 | `signoff` power |
-| Hold buffers before tile inputs | | | 0 of 1,087 hold buffers (P21) | 0 of 219 hold buffers | `scripts/power_breakdown.py` |
+| Target | Specification or goal | Release 2.0 (P26) | Release 3.0 (P33) | Source |
+|---|---|---|---|---|
+| Core clock period, both levels | at most 7.407 ns (locked limit); 6.666 ns goal in release 3.0 | 7.407 ns (135 MHz) | 6.666 ns (150.0 MHz) | `signoff` goals (`period_ns`) |
+| Setup at the slow corner, with OCV, both modes | met | tile +0.195 ns, top +0.167 ns | tile +0.515 ns, top +0.058 ns | `signoff` slack |
+| Hold at the fast corner | met | tile +0.047 ns, top +0.051 ns | tile +0.043 ns, top +0.048 ns | `signoff` slack |
+| Flat timing across the tiles, port budgets included | met | met: +0.167 ns setup at slow and +0.051 ns hold at fast between registers, +0.086 ns hold into and +0.290 ns out of the tiles at fast, ports at least +0.305 ns setup (`scan_out`, slow) and +0.086 ns hold (`scan_in`, fast) | met: +0.058 ns setup at slow and +0.046 ns hold at fast between registers, +0.084 ns hold into and +0.256 ns out of the tiles at fast, ports at least +0.766 ns setup (`scan_out`, slow) and +0.051 ns hold (`tx_code`, fast) | `scripts/flat_timing.sh` |
+| Throughput | 8 intervals per cycle; at least 1.20 G channel-intervals per second in release 3.0 | 8.000 intervals per cycle, 1.080 G per second | 8.000 intervals per cycle, 1.200 G per second | bench run `test=workload`, `signoff` goals |
+| Energy a channel-interval at the workload | at most 83.92 pJ in release 3.0 | 83.92 pJ | 76.37 pJ, with the workload at 6.666 ns | `signoff` goals |
+| Power at the workload | at most 100.0 mW since release 2.0 | 90.6 mW: clock 10.7, sequential 9.8, combinational 2.4, tiles and SRAMs 67.7 | 91.7 mW: clock 12.1, sequential 10.9, combinational 2.8, tiles and SRAMs 65.9 | `signoff` power |
+| Tile power | | 16.82 mW | 16.36 mW, its clock tree 5.21 mW | `signoff` power |
+| Latency, read-address register to block output register | at most 16 cycles, identical for every channel and interval | 10 cycles for all 608 output bits | 10 cycles for all 608 output bits | `scripts/latency.tcl` |
+| Stage balance, routed | every lane stage 60% to 100% of the period | lane stages 75.0% to 89.1% (P13, counted from the register output), SRAM read 98.2% | lane stages 81.9% to 86.8% and SRAM read 89.5% of 6.666 ns, counted from the clock pin; tile crossings 22.8% and 32.4% (listed apart) | `scripts/stage_balance.tcl` |
+| Fanout of tile registers after routing | at most 32 sinks | at most 8 | at most 8 | `scripts/routed_fanout.tcl` |
+| Output skew across the 608 output registers | at most 0.5 ns | 0.054 ns slow, 0.036 ns typical, 0.028 ns fast | 0.047 ns slow, 0.028 ns typical, 0.018 ns fast | `scripts/output_skew.sh` |
+| `clk` insertion, mean over the top's registers at slow | at most 2.20 ns | 1.845 ns | 1.883 ns | `scripts/insertion_delay.tcl` |
+| Tile `clk` pin arrivals at slow | equal within 0.05 ns | 0.861 to 0.876 ns | 0.853 to 0.889 ns | `scripts/insertion_delay.tcl` |
+| Tile utilization after routing | 58%, 57.0% to 59.0% accepted | 57.7% | 53.4%, open in `signoff/pending` | `scripts/outline.tcl` |
+| Channels between tiles | at most 30 um | 29.76 um | 29.76 um | `scripts/outline.tcl` |
+| Outline | about 2.5:1, long side east-west; die area at most 528,800 um2 (tile) and 3,592,500 um2 (top) | tile 724.80 x 729.54 um, 528,771 um2; top 2998.08 x 1198.26 um, 3,592,479 um2, 2.50:1 | as release 2.0 | `scripts/outline.tcl`, `signoff` goals |
+| Static IR drop | 1.0% per level | 0.15% top, 0.06% tile | 0.12% top, 0.04% tile | `signoff` ir |
+| DRC, LVS, antennas | clean, no waiver | clean | clean | `signoff` drc, lvs, antenna |
+| Scan | every chain shifts | 21 chains: 16 through the tiles, four of 733 to 735 flops and one of 54 in the top | 21 chains: 16 through the tiles of 430 or 431 flops, four of 733 to 735 flops and one of 54 in the top | `scripts/scan_flush.sh` |
+| Known outputs after reset | no control output unknown | `tx_code`, PREADY, PSLVERR and PRDATA known, MASK0 and MASK1 read 0 | as release 2.0 | `scripts/reset_xcheck.sh` |
+| Locked bench at both levels | every run passes | 12 of 12 runs, eleven at 7.407 ns and the reset traffic run at 12 ns | 12 of 12 runs, nine at 6.666 ns, the reset traffic run at 12 ns, and the collide run and reset sweep at 7.407 ns; those two at 6.666 ns open in `signoff/pending` | `signoff` bench, `scripts/bench_ratio.sh` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `signoff` coverage |
+| Mutants | `signoff` bars | passed | tile 93.3% (28 of 30), top 93.3%, survivors in `tb/README.rst` | `signoff` mutants |
+| Cells | tile 34,800 and top 18,000 at most | tile 18,875 and top 10,429 logic cells, 85,377 placed cells at both levels | tile 17,072 (1,722 flops) and top 10,429 logic cells, 78,717 placed cells at both levels | `signoff` size |
+| Hold buffers before tile inputs | | 0 of 219 hold buffers | 0 of 236 hold buffers | `scripts/power_breakdown.py` |
 
 ## State
 
-Release 2.0 is signed off: both levels pass a whole `signoff run` in both modes at every corner, the top's power goal of 100.0 mW included, and every own check passes on the same build, the top's clock insertion check among them (run P26, from an empty `build/`).
-The clean run before it, P25 at commit c1a08e8, signed off both levels with the same figures, but its own latency check failed on the table read gather's clock gate, whose enable it could not trace; the check now holds only the gates of registers that lead to a block output register to its gate rule.
-It takes 90.6 mW at the workload against release 1.1's 105.8 mW: the configuration registers' 4.9 mW fell to 0.3 mW with their 74 clock gates, and the top's clock network from 20.4 to 10.7 mW (run P26, `scripts/power_breakdown.py`).
-Its `clk` reaches the four tile pins within 0.015 ns of each other at slow, the top's registers at a mean of 1.845 ns against the limit of 2.20 ns, and the 608 output registers within 0.054 ns.
+Release 3.0 is signed off at both levels by the `signoff` command: both pass a whole `signoff run` in both modes at every corner at 6.666 ns, with the period, throughput, energy and power goals met (run P33, from an empty `build/`).
+The run as a whole ended `SIGN-OFF OPEN`, because two own checks are open and listed in `signoff/pending` with their figures and causes:
+- `bench_ratio`: the locked bench's collide run and reset sweep do not finish at 6.666 ns, since its write alignment waits thousands of cycles for the `pclk` phase when `clk` is a third of `pclk`; the design's bench runs them at 7.407 ns, where they pass;
+- `outline`: the routed tile fills 53.4% of its frozen core, under the band of 57.0% to 59.0%, because the lane retiming took about 12,800 um2 of logic and the smaller clock tree about 6,000 um2 of buffers out of it.
+Every other own check passes on the same build, the clock insertion, output skew, latency and flat timing among them, and `make handoff` handed both levels off with those two items in each level's `open_items.txt`.
+It takes 91.7 mW at the workload recorded at 6.666 ns, 76.37 pJ a channel-interval against release 2.0's 83.92 pJ, and its tile 16.36 mW against 16.82 mW at 135 MHz (runs P33 and P30).
 
-Since commit a500415 the main sources hold release 1.1's function, with the mask folded into the RTL, bench, reference model and cases.
+Since commit a500415 the main sources hold release 1.1's function, with the mask folded into the RTL, bench, reference model and cases, and since release 3.0 they build release 3.0.
 The mask faults are in `tb/faults/`, and the top's sign-off configuration plants them together with two faults in the configuration clock gates.
-Release 1.1's ECO stages, make targets, sign-off configuration and own checks are no longer part of the build, and stay at commit 4d89ce1.
-The lock check passes on the main sources, since the locked bench and cases are release 1.1's.
+The lock check passes on the main sources, since the locked bench and cases are release 2.0's, which equal release 1.1's.
 
-Release 1.0 is signed off: both levels pass a whole `signoff run` in both modes at every corner (run P13), and the own checks of the targets that the command does not measure pass on the same build.
+Releases 1.0, 1.1 and 2.0 are signed off (runs P13, P20 and P26), each at its own commit (Earlier releases).
 
-Release 1.1 is signed off: its ECO'd top passes a whole `signoff run` (timing, electrical, DRC, LVS, equivalence with the patched RTL's netlist, the bench and its mask faults, the frozen layout and all five ECO targets) and every own check (run P20).
-Its route holds every released wire that it can and frees, in rounds, only the released nets that the router's remaining violations name, so sign-off counts 320 nets routed anew against the bound of 324. The ECO's own report counts 319: its 181 new nets, the 99 released nets whose pins it changes, 38 released nets that the route moved and one that took an antenna diode (run P19).
-
-The flow's own timing is sign-off's: the stages read the Liberty that sign-off reads, and the final stage and release 1.1's ECO extract one SPEF a corner as sign-off does, so the final databases of both levels read the same worst setup and hold slack in the flow and in sign-off (run P11).
+The flow's own timing is sign-off's: the stages read the Liberty that sign-off reads, and the final stage extracts one SPEF a corner as sign-off does, so the final databases of both levels read the same worst setup and hold slack in the flow and in sign-off (run P11).
 The outline is frozen in the floorplan scripts as fixed numbers (run P11).
 The top's timing ECO routes only the nets that it changes and the eight trunk and H-tree nets with their hand-set rule, and keeps every other wire (runs P8, P13 and P24).
 A stage is redone only when the content of its inputs changes (run P9).
 
 Weaknesses that remain are listed where they belong:
-- release 1.1's ECO (at commit 4d89ce1) places new cells in the full strip around the register file, where legalization moves them by 59 um on average, and a second repair that changes nets could not be routed on the database that the restore reads back from DEF, since it holds no global routes (run P17);
-- release 1.1's held route takes five rounds of five to eight minutes, and its margin on rerouted nets is 4; the 32 new flops take their scan enable from the `scan_en` port net across the register file, whose route around the held wires carries 134 antenna diodes (run P19);
-- release 1.1's ECO scripts repeat parts of release 1.0's timing ECO and detailed route (keeping the routed wires through extraction, comparing each net's pins, listing the rerouted wires, connecting the supplies after a DEF round trip), because release 1.0's scripts had to stay as they were so that `make` rebuilt release 1.0 unchanged;
-- the bench cannot see a first tag sent for a masked slot while its valid tag is low, since the lane stores nothing without the valid tag (`tb/faults/README.rst`);
-- the mutants that no test reaches, with their reasons, in `tb/README.rst`;
+- the locked bench's collide run and reset sweep overrun their watchdog at 6.666 ns, since its write alignment waits thousands of cycles for the `pclk` phase at a `clk` of a third of `pclk`, so the design's bench runs them at 7.407 ns and `scripts/bench_ratio.sh` runs them at 6.666 ns, open in `signoff/pending` (run P27);
+- the routed tile fills 53.4% of its frozen core, under the band of 57% to 59% that the outline was sized for, because the lane retiming and the smaller clock tree took cells out; open in `signoff/pending` (runs P30, P31 and P33);
+- the top's leaf trees stay almost all `sg13g2_buf_8` (869 of 901 builder buffers, 10.2 mW), since the builder took the `sg13g2_buf_4` cluster buffer for only 32 leaves, and the cause was not investigated (run P33);
+- the channel selects of the register file launch the top's worst setup path (+0.058 ns at slow), to the APOD read gather, through weak gates on long wires that the repair left as they were (run P33);
+- the sequencer's carrier address path (`lane_count_q` to `carrier_low_q`) closes by sizing, not at its cause, since selecting a slot's delay a cycle ahead would need a new argument that a DELAY written in the strobe-accept cycle still reaches that firing (run P28);
+- the mutants that no test reaches, with their reasons, in `tb/README.rst`, among them two in the level search's new compare module that a directed case did not reach;
 - the faults found in the plan and in the first sign-off runs, in `doc/design_review.rst`;
+- the bench cannot see a first tag sent for a masked slot while its valid tag is low, since the lane stores nothing without the valid tag (`tb/faults/README.rst`);
 - the gate-level scan and reset simulations run without delays and check no timing, and the reset check covers one power-up case (`tb/README.rst`);
 - flat timing takes its port reference from the top's own registers by narrowing the register list of sign-off's clock arrival helper (`/opt/signoff/sdc.tcl`), so it relies on that helper's internal procedures and fails its `port reference` check if they change; constant outputs and unloaded inputs have no path and are listed, not judged;
 - the placement stages are judged with ideal clocks, and the top's estimates take Metal4's capacitance for Metal5 and Metal4's figures for clock wires, corrections measured on this design only (runs P5 and P7);
 - the ECO's detailed route still moves a few neighbours of the changed nets, and the tree builder's non-default rules are off while it routes, so new wires keep only the default spacing from the leaf trees (run P8); it left wide trunk nets open when it rerouted them in part, so it now routes those nets whole in every run (run P24);
-- release 2.0's SRAM read stage takes 98.2% of the period, against 90.4% in release 1.1, from the SRAM's clock to its data register through the buffers that now stand on the long data outputs; the SRAMs are clocked about 0.3 ns before their data registers, so setup is met, but the stage is close to its band's end (run P26);
-- the tree builder balances no branch behind a clock gate against the others, so the registers behind the register file's gates are clocked up to about 0.8 ns after the rest of the top, and the worst setup path of run P23 ran from one of them; giving the gates roots of their own made it later still (run P23);
-- the tree builder takes the largest buffer of its list for every leaf, so release 2.0's leaf trees are all `sg13g2_buf_8` (9.5 mW); leaves of `sg13g2_buf_4` over a smaller diameter were not tried, and those of P23, spread wider, broke the clock slew limit (runs P23 and P24);
+- the register file's gate roots and the top's delay stages are set from trials on placement estimates at the slow corner (runs P29 to P31), so a change of the tile's insertion or of the register file's placement needs them derived again (specification, Clock distribution of the top);
 - the extra testbench `tb/gating` repeats the locked testbench's clocks, APB master and checks, since the locked file cannot be shared, and a configuration gate enable one cycle late shows at no port, so only the register file's own load check catches it (`tb/gating/README.rst`);
 - a dry run of `make` cannot know what a stage of the same run will write, so after a tile change it lists the top only from the stages that read the tile's changed files; ORFS's own synthesis scripts are not hashed, and `make stamps` trusts the build that it adopts (run P9);
 - the hand-off SDCs give each port budget's reference as a register pin of the netlist, so a timer that reads only the timing views must take the mean arrival from each file's header; the typical-corner SDCs are compared with sign-off's constraints but not timed (run P10);
 - no capture-mode timing is signed off, and `scan_en` and `scan_mode` are untimed constants, so they must change only with both clocks stopped (`doc/integration.rst`).
+
+## Release 3.0
+
+Release 3.0 is the 150 MHz speed grade, run P33 at commit 255806a: the same block closed with `clk` at 6.666 ns, with the function, register map, pins, outline and cycle timing of release 2.0 (latency 10 edges, `FIRE_TO_CODE` 29).
+The baseline at 6.666 ns with release 2.0's RTL and scripts is run P27, the top's paths and the SRAM read are fixed in runs P28 and P29, the clock trees' power in run P30, the lane retiming in run P31, and the first release run, stopped by an antenna net, is run P32.
+What changed:
+- each of the lane's level searches makes its compares a stage ahead of the stage that picks the steps (specification, Pipeline);
+- each SRAM's data registers and zero-forcing gates stand at its data pins, placed by script, and the SRAM output buffers are gone (specification, Floorplan);
+- the tile's clock tree takes leaf buffers of `sg13g2_buf_4` and no dummy loads, and the top's builder was given `sg13g2_buf_4` leaves too, which it took for only 32 of 901 buffers (specification, Power);
+- the register file's clock gates have roots of their own, and the delay stages are derived again from the retimed tile's insertion (specification, Clock distribution of the top);
+- each tile chain's `scan_out` port stands above its tile pin;
+- the stage balance check counts from the launching clock pin, as it states, where it had counted from the register's output.
+The release notes (`doc/release_notes.rst`) and the integration notes (`doc/integration.rst`, Release 3.0) give its figures and what changes for the chip team.
+`make signoff` from an empty `build/` took 83 minutes on 8 threads in run P33, and `make handoff` handed both levels off after it (`HANDOFF PASS`), with the two open items in each level's `open_items.txt` after it.
+Open: the two items of `signoff/pending` and the weaknesses listed under State.
+
+```
+make signoff      # both levels' layouts and views, then signoff run at each level and the own checks
+make handoff      # build/handoff/LEVEL/: GDS, LEF, Liberty, netlist, corner SPEFs and SDCs, reports, manifest
+make clock-picture routed-picture   # build/pictures/: the top's clock distribution and its routed cells
+```
 
 ## Release 2.0
 
@@ -93,13 +116,8 @@ Release 2.0 is the design signed off in run P26 at commit f534afd, built from th
 It holds the configuration registers behind clock gates (specification, Clock gates of the register file), the designed clock distribution of the top (specification, Clock distribution of the top), release 1.0's tile, and the extra testbench and faults of the gates.
 The breakdown of release 1.1's power by unit that these changes follow is run P21, the trials and faults on the way are runs P22 to P25, and the release notes (`doc/release_notes.rst`) and integration notes (`doc/integration.rst`, Release 2.0) give its figures and what changes for the chip team.
 `make signoff` from an empty `build/` took 82 minutes on 8 threads in run P26 (80 minutes in run P25), and `make handoff` handed both levels off after it.
-Open: the weaknesses listed under State.
-
-```
-make signoff      # both levels' layouts and views, then signoff run at each level and the own checks
-make handoff      # build/handoff/LEVEL/: GDS, LEF, Liberty, netlist, corner SPEFs and SDCs, reports, manifest
-make clock-picture routed-picture   # build/pictures/: the top's clock distribution and its routed cells
-```
+Its files are at commit dc3ceab, and Earlier releases gives the commands that rebuild and hand it off.
+Open at release 2.0: the SRAM read at 98.2% of the period, the registers behind the register file's gates clocked up to 0.8 ns late, and leaf trees of `sg13g2_buf_8` only, all three taken up by release 3.0.
 
 ## Earlier releases
 
@@ -109,6 +127,7 @@ The main sources no longer build the released top levels, so you rebuild each re
 |---|---|---|---|
 | 1.0 | 88f7cd5 | run P13 | run P13 at commit 7996fa1, and run P14 at 88f7cd5 with the release bars |
 | 1.1 | 4d89ce1 | run P20 | run P20 at commit b84e37b, from which 4d89ce1 differs only in documents, run records and one comment |
+| 2.0 | dc3ceab | run P26 | run P26 at commit f534afd, from which dc3ceab differs only in documents, run records, pictures and `runs/signoff.csv` |
 
 Release 1.0:
 
@@ -128,11 +147,22 @@ make signoff      # release 1.0 at both levels, the ECO'd top, then the ECO'd to
 make handoff      # also build/handoff/txpwm_mask/, the ECO'd top's views
 ```
 
+Release 2.0:
+
+```
+git worktree add ../txpwm-2.0 dc3ceab
+cd ../txpwm-2.0
+make signoff      # both levels' layouts and views at 7.407 ns, then signoff run at each level and the own checks
+make handoff      # build/handoff/LEVEL/: GDS, LEF, Liberty, netlist, corner SPEFs and SDCs, reports, manifest
+```
+
 At 4d89ce1 `make signoff` also makes the targets of `make mask-final` (the patched copy, its synthesis, the functional patch and the ECO'd top with its views), so you need not run that first.
 A new worktree has an empty `build/`, so either command rebuilds every stage from the RTL.
 
 `signoff lock`, and the `lock` check of every `signoff run`, compares the checkout with the locked files: the limits of both levels, the bench `tb/txpwm_tb.sv` with its pending list, and the cases in `tests/cases/`.
-The locked bench and cases are now release 1.1's, so the check fails at both release commits:
+The locked bench and cases are now release 2.0's, which equal release 1.1's as the main sources hold them, so the check passes at release 2.0's commit and fails at the two earlier ones.
+`signoff lock` in a worktree of dc3ceab beside the main checkout gave `LOCK PASS` (0 of 23 locked files missing or changed, 0 pending rows off the locked list), and so did one of f534afd; `make signoff` and `make handoff` were not run there, and they rebuild release 2.0 at its own period of 7.407 ns, which the locked limits still allow.
+At the two earlier commits:
 
 | Release | `signoff lock` in a worktree of its commit | Why |
 |---|---|---|
@@ -177,12 +207,12 @@ Open: no sign-off item; the weaknesses listed under State.
 
 The RTL is frozen at commit 54dcaf0.
 After the freeze every RTL change needs a reason from a report, a review or a failing test.
-Two changes have come since: the fold of release 1.1's transmit channel mask (commit a500415), and the clock gates of the configuration registers for release 2.0 (commit 76c3d1b), whose reason is the 4.9 mW that run P21 found in those registers.
+Three changes have come since: the fold of release 1.1's transmit channel mask (commit a500415), the clock gates of the configuration registers for release 2.0 (commit 76c3d1b), whose reason is the 4.9 mW that run P21 found in those registers, and the lane retiming of release 3.0 (commit ad1e4a3), whose reason is the miss of lane stages 5 and 6 at 6.666 ns (run P27).
 The outline, frozen with it and laid out as fixed numbers by the floorplan stages, is:
 
 | Item | Size |
 |---|---|
-| Tile | 724.80 x 729.54 um (528,771 um2), 57.7% utilization after routing |
+| Tile | 724.80 x 729.54 um (528,771 um2), 57.7% utilization after routing in release 2.0 and 53.4% in release 3.0 |
 | Channels between tiles | 29.76 um |
 | Die | 2998.08 x 1198.26 um (3,592,480 um2) |
 | Aspect ratio | 2.50:1, long side east-west |
@@ -195,7 +225,7 @@ The derivation is in the specification (Floorplan).
 |---|---|
 | `doc/` | specification, interface, integration notes, release notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench, its test plan, the extra testbench and register file load check of the configuration clock gates (`tb/gating/`), the faults that the testbenches must catch (`tb/faults/`), the ready-time proof and the gate-level scan and reset simulations |
+| `tb/` | self-checking testbench, its test plan, the extra testbench and register file load check of the configuration clock gates (`tb/gating/`), the clock gate cell model that both checks share (`tb/models/`), the faults that the testbenches must catch (`tb/faults/`), the ready-time and split-search proofs and the gate-level scan and reset simulations |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | synthesis settings and the own openroad stages of both levels, with the top's clock plan (`flow/txpwm/clock_plan.tcl`) |
