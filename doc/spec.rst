@@ -490,6 +490,7 @@ The leaf depths come from a trial of run P31 at the slow corner on placement est
      - 1.99 to 2.04 (output registers)
 
 The north strips above the middle tiles keep one cell, because their registers exchange no data with a tile, and the lower mean keeps the top's insertion clear of its limit.
+The trial's placement estimates read the arrivals about 0.2 ns later than the routed top's extracted wires, so the table below, from the routed top, is lower throughout.
 The output bank's quarters hang from the first-level points, and their gated leaf trees put the output registers within 0.05 ns of each other at placement, about when the tile registers that launch the codes are clocked.
 
 .. list-table:: ``clk`` arrival at the slow corner, routed top of run P33
