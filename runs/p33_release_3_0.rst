@@ -95,4 +95,5 @@ The worst paths of both levels at both corners are in ``runs/paths``, and the po
 
 The top's leaf trees were given ``sg13g2_buf_4`` as the cluster buffer, but the builder took it for only 32 of its 901 buffers, and the trees took 10.2 mW of ``sg13g2_buf_8``; the energy came back from the tile's tree instead (run P30).
 The sign-off mutation runs left survivors 2 and 22 in the tile's new compare module and four in the top (7, 24, 99 and 105), which the testbench description discusses.
-``scripts/test_handoff.sh`` was run on this build after the hand-off.
+``scripts/test_handoff.sh`` was run on this build after the hand-off and caught every spoiled input, the new case of an own check left open that ``signoff/pending`` does not list among them.
+``scripts/test_stage_balance.sh``, run on this build's tile after the check's launch point changed, caught every spoiled input too.
