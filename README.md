@@ -101,7 +101,7 @@ What changed:
 - each tile chain's `scan_out` port stands above its tile pin;
 - the stage balance check counts from the launching clock pin, as it states, where it had counted from the register's output.
 The release notes (`doc/release_notes.rst`) and the integration notes (`doc/integration.rst`, Release 3.0) give its figures and what changes for the chip team.
-The commits after 255806a change only documents, run records, the text of the `outline` row in `signoff/pending`, and the power breakdown and picture scripts, none of which `make signoff` reads to build or judge a level.
+The commits after 255806a change only documents, run records, the text of the `outline` row in `signoff/pending`, and the power breakdown and picture scripts, and none of them changes a layout or a verdict of `make signoff`.
 `make signoff` from an empty `build/` took 83 minutes on 8 threads in run P33, and `make handoff` handed both levels off after it (`HANDOFF PASS`), with the two open items in each level's `open_items.txt` after it.
 Open: the two items of `signoff/pending` and the weaknesses listed under State.
 
