@@ -466,6 +466,8 @@ Clocks
 ------
 
 ``clk`` (150 MHz at most in release 3.0, 135 MHz before) and ``pclk`` (50 MHz) are asynchronous, and the block synchronizes between them itself.
+Outside a reset you may stop ``pclk`` while no APB transfer is in progress, and ``clk`` while the block is idle and no APB transfer is in progress.
+
 Each reaches its registers through a clock tree inside the block, and the tile registers through the tile's tree behind its ``clk`` pin.
 The table gives the insertion delay at each kind of sink as sign-off counts it, from the input of the ``sg13g2_buf_4`` that the constraints put on each clock port, and midway between the early and late arrival with 5% OCV.
 The ``clk`` pin presents 0.14 pF, because the tree's first buffer sits about 1 mm from the pin, and ``pclk`` presents 0.03 pF.
@@ -599,9 +601,9 @@ What each reset clears is given in the specification (Clocks and resets).
    * - ``rst_n``
      - 8 ``clk`` cycles and 4 ``pclk`` cycles
    * - ``preset_n``
-     - 4 ``pclk`` cycles and 4 ``clk`` cycles
+     - 4 ``pclk`` cycles and 12 ``clk`` cycles
 
-While ``rst_n`` is low, ``tx_code`` is 0 and any APB transfer ends with PSLVERR.
+While ``rst_n`` is low, ``tx_code`` is 0, and a transfer that starts then ends with PSLVERR; one in flight when it falls ends as the interface description gives.
 In scan mode both resets bypass the synchronizers and the tiles' reset pipelines, so they act on the flops directly.
 
 Scan

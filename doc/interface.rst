@@ -135,7 +135,7 @@ In release 1.0 their addresses are unmapped.
      - minimum pulse width in 1/64 interval units
    * - 0x010
      - RBSEL
-     - 2:0
+     - 2:0 (1:0 with ``LANES_PER_TILE`` = 1)
      - RW
      - lane whose SRAMs answer table reads
    * - 0x014
@@ -185,7 +185,9 @@ STATUS.busy reads 1 from the cycle after the strobe is accepted until the last c
 Each channel then sends one code every four core cycles, and the zero code before and after its firing.
 The timing of each code is given in the specification (Sequencer and timing of the output).
 
-A transfer takes at least two ``pclk`` cycles of wait state, because every access, register reads included, passes the clock crossing. A read of a DELAY or APOD register takes one core cycle more than other register reads, and a table read five more.
+A transfer takes at least two ``pclk`` cycles of wait state, because every access, register reads included, passes the clock crossing.
+A transfer refused while the APB side sees the core in reset takes one.
+A read of a DELAY or APOD register takes one core cycle more than other register reads, and a table read five more.
 PRDATA and PSLVERR keep the values of the last completed transfer until the next transfer completes, and both are 0 after ``preset_n``.
 PRDATA is 0 for a write and for a refused transfer.
 
@@ -217,6 +219,8 @@ Where requests meet
      - refused with PSLVERR, no effect
    * - release 1.1: MASK0 or MASK1 write while busy
      - refused with PSLVERR, no effect; the firing goes on with the mask that it started with
+   * - RBSEL write while busy
+     - performed, OKAY
    * - release 1.1: MASK0 or MASK1 read while busy
      - served
    * - release 1.0: any access to 0x014 or 0x018
@@ -252,5 +256,5 @@ Resets
 ------
 
 The minimum low time of ``rst_n`` is 8 ``clk`` cycles and 4 ``pclk`` cycles.
-The minimum low time of ``preset_n`` is 4 ``pclk`` cycles and 4 ``clk`` cycles.
+The minimum low time of ``preset_n`` is 4 ``pclk`` cycles and 12 ``clk`` cycles.
 Both clocks must run during a reset.

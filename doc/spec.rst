@@ -185,13 +185,14 @@ After interval 259 the channel is idle and sends the zero code.
 Abort
 ~~~~~
 
-Writing 1 to CTRL.abort during a firing sets the abort count ``T_a``, the first count at which the sequencer acts on it.
+Writing 1 to CTRL.abort during a firing sets the abort count ``T_a``, the first count at which the sequencer acts on it, which is one more than the count of the core cycle in which the write is performed.
 For every interval issued at ``T >= T_a``:
 
 - a channel whose first interval was issued before ``T_a`` reads zero samples, and plays at most four intervals issued at ``T >= T_a`` (fewer if interval 259 comes first), so its tail is the same as after the table's end;
 - a channel whose first interval was not issued before ``T_a`` never starts.
 
 The tail argument above holds for an abort too, because the target settles at level 2 by the end of the first interval issued after ``T_a``.
+If no channel is left to play at ``T_a``, busy is 0 from count ``T_a + 11 + S`` on.
 
 Transmit channel mask (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,8 +392,8 @@ Minimum reset lengths
      - 8 ``clk`` cycles and 4 ``pclk`` cycles
      - two synchronizer stages, the synchronous form's three stages, the tile pipeline's two stages, and the ready flag's two-flop path into ``pclk``
    * - ``preset_n``
-     - 4 ``pclk`` cycles and 4 ``clk`` cycles
-     - the request level must be seen low through the core's two-flop synchronizer before a new transfer can start
+     - 4 ``pclk`` cycles and 12 ``clk`` cycles
+     - an access that the core took before the fall must be answered, and its acknowledge dropped, before the APB side can start a transfer
 
 Clock distribution of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
