@@ -303,8 +303,10 @@ So the stage-balance figure covers lane stages 1 to 6 and the SRAM read, and the
 Register replication
 ~~~~~~~~~~~~~~~~~~~~
 
-No register in a tile drives more than 32 sinks.
-The slot and valid tags that select the per-channel state are replicated in the RTL and kept, so that synthesis does not merge the copies.
+No register in a tile drives more than 32 sinks, counted after routing as the cell inputs and output ports that it reaches directly or through buffers and inverters.
+A select that reaches many bits is replicated in the RTL and kept, so that synthesis does not merge the copies, and each copy drives its own group of loads.
+The replicated selects are the slot and valid tags of the per-channel state, the comparisons by which each level search picks its steps (one copy for each group of results), the negate select of each Booth digit in the scale stage (one copy for each half of the partial product), and the remainder signs that the divider stages hand on (one copy for the upper half of the next step).
+A mapped multiplexer takes its select in both polarities, so a select of ``n`` bits counts about ``2n`` sinks.
 The per-channel state banks and tile output registers are clock-gated by slot, so the slot enables drive clock gates rather than flop enables.
 
 Clock gates of the register file

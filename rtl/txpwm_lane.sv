@@ -47,6 +47,8 @@ module txpwm_lane
   logic [16:0] denominator [2:STAGES];
   logic [17:0] remainder_a [2:STAGES];
   logic [17:0] remainder_b [2:STAGES];
+  logic sign_a [2:STAGES];
+  logic sign_b [2:STAGES];
   logic [5:0] quotient_a [2:STAGES];
   logic [5:0] quotient_b [2:STAGES];
 
@@ -67,7 +69,7 @@ module txpwm_lane
   logic [2:0] search_level_next;
   logic [6:0] search_ready_next;
   logic [7:0] search_ready_pulse_next;
-  logic held_first [4];
+  logic held_first [5];
   logic [5:0] held_first_time;
   logic [2:0] held_first_level;
   logic [6:0] held_first_ready;
@@ -167,6 +169,8 @@ module txpwm_lane
     .point_write (point_write),
     .remainder_a (remainder_a[2]),
     .remainder_b (remainder_b[2]),
+    .sign_a      (sign_a[2]),
+    .sign_b      (sign_b[2]),
     .quotient_a  (quotient_a[2]),
     .quotient_b  (quotient_b[2]),
     .denominator (denominator[2]),
@@ -176,21 +180,27 @@ module txpwm_lane
   );
 
   // Split the six quotient bits as one in stage 2, two in stages 3 and 4, and one in stage 5, where the
-  // level selector takes the last bit without a register
+  // level selector takes the last bit without a register. Stage 5 forms only the sign of its step, so stage 4
+  // needs no copy of the sign for it.
   for (genvar stage = 3; stage <= STAGES; stage++) begin : g_divide
     txpwm_lane_divide #(
       .STEPS     ((stage < STAGES) ? 2 : 1),
-      .REGISTERED(stage < STAGES)
+      .REGISTERED(stage < STAGES),
+      .SIGN_COPY (stage < STAGES - 1)
     ) u_divide (
       .clk             (clk),
       .denominator     (denominator[stage-1]),
       .remainder_a     (remainder_a[stage-1]),
       .remainder_b     (remainder_b[stage-1]),
+      .sign_a          (sign_a[stage-1]),
+      .sign_b          (sign_b[stage-1]),
       .quotient_a      (quotient_a[stage-1]),
       .quotient_b      (quotient_b[stage-1]),
       .denominator_next(denominator[stage]),
       .remainder_a_next(remainder_a[stage]),
       .remainder_b_next(remainder_b[stage]),
+      .sign_a_next     (sign_a[stage]),
+      .sign_b_next     (sign_b[stage]),
       .quotient_a_next (quotient_a[stage]),
       .quotient_b_next (quotient_b[stage])
     );

@@ -11,6 +11,8 @@ module txpwm_lane_bounds
   input  logic [SLOTS-1:0] point_write,
   output logic [17:0]      remainder_a,
   output logic [17:0]      remainder_b,
+  output logic             sign_a,
+  output logic             sign_b,
   output logic [5:0]       quotient_a,
   output logic [5:0]       quotient_b,
   output logic [16:0]      denominator,
@@ -100,9 +102,17 @@ module txpwm_lane_bounds
   assign first_a = step_up ? up_a : down_a;
   assign first_b = step_up ? up_b : down_b;
 
+  // Keep a copy of each remainder's sign for the upper half of the next divide step, since one register could
+  // not drive the whole step within the fanout limit
+  (* keep *)
   always_ff @(posedge clk) begin
     remainder_a <= first_a;
     remainder_b <= first_b;
+    sign_a <= first_a[17];
+    sign_b <= first_b[17];
+  end
+
+  always_ff @(posedge clk) begin
     quotient_a <= {5'd0, ~first_a[17]};
     quotient_b <= {5'd0, ~first_b[17]};
     denominator <= step_up ? rise : fall;

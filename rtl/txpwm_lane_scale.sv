@@ -43,6 +43,7 @@ module txpwm_lane_scale
   logic [DIGITS-1:0] single;
   logic [DIGITS-1:0] double;
   logic [DIGITS-1:0] negate;
+  logic [DIGITS-1:0] negate_high;
   logic [WIDTH-1:0] row [ROWS];
   logic [WIDTH-1:0] carrier_row;
   logic [WIDTH-1:0] level1 [6];
@@ -60,7 +61,16 @@ module txpwm_lane_scale
     for (int digit = 0; digit < DIGITS; digit++) begin
       single[digit] <= apod_padded[2*digit+1] ^ apod_padded[2*digit];
       double[digit] <= (apod_padded[2*digit +: 3] == 3'b100) || (apod_padded[2*digit +: 3] == 3'b011);
+    end
+  end
+
+  // Keep a second copy of each negate select for the upper half of its partial product, since one register
+  // could not drive the whole product within the fanout limit
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int digit = 0; digit < DIGITS; digit++) begin
       negate[digit] <= apod_padded[2*digit+2] && !(apod_padded[2*digit+1] && apod_padded[2*digit]);
+      negate_high[digit] <= apod_padded[2*digit+2] && !(apod_padded[2*digit+1] && apod_padded[2*digit]);
     end
   end
 
@@ -70,7 +80,7 @@ module txpwm_lane_scale
     logic [PRODUCT_BITS-1:0] product;
 
     assign magnitude = single[digit] ? {{2{sample[SAMPLE_BITS-1]}}, sample} : (double[digit] ? {sample[SAMPLE_BITS-1], sample, 1'b0} : '0);
-    assign product = magnitude ^ {PRODUCT_BITS{negate[digit]}};
+    assign product = magnitude ^ {{(PRODUCT_BITS / 2){negate_high[digit]}}, {(PRODUCT_BITS - PRODUCT_BITS / 2){negate[digit]}}};
 
     // Invert the sign bit in place of sign extension, and correct for it in the constant row
     assign row[digit] = WIDTH'({~product[PRODUCT_BITS-1], product[PRODUCT_BITS-2:0]}) << (2 * digit);

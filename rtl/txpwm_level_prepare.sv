@@ -22,7 +22,7 @@ module txpwm_level_prepare
   output logic [2:0]            search_level_next,
   output logic [6:0]            search_ready_next,
   output logic [7:0]            search_ready_pulse_next,
-  output logic                  held_first [4],
+  output logic                  held_first [5],
   output logic [5:0]            held_first_time,
   output logic [2:0]            held_first_level,
   output logic [6:0]            held_first_ready,
@@ -51,9 +51,9 @@ module txpwm_level_prepare
   logic [2:0] start_late_second [3];
 
   // comparisons, target before the boundary and the channel's start, registered for stage 5
-  logic [2:0] hit_first_q;
-  logic [2:0] start_late_q;
-  logic [2:0] hit_second_q [3];
+  logic [6:0][2:0] hit_first_q;
+  logic [2:0][2:0] start_late_q;
+  logic [1:0][5:0] hit_second_q;
   logic [2:0] start_late_second_q [3];
   logic [6:0] end_first_q;
   logic [6:0] end_second_q;
@@ -125,11 +125,16 @@ module txpwm_level_prepare
     .start_late_second  (start_late_second)
   );
 
+  // Keep a copy of the comparisons for each group of results that they pick
+  (* keep *)
+  always_ff @(posedge clk) begin
+    hit_first_q <= {7{hit_first}};
+    start_late_q <= {3{start_late}};
+    hit_second_q <= {2{hit_second[2][2], hit_second[1][2:1], hit_second[0]}};
+  end
+
   // Segment starts after one and two pulse widths, which matter only where a segment is not empty
   always_ff @(posedge clk) begin
-    hit_first_q <= hit_first;
-    start_late_q <= start_late;
-    hit_second_q <= hit_second;
     start_late_second_q <= start_late_second;
     end_first_q <= end_first;
     end_second_q <= end_second;
@@ -207,7 +212,7 @@ module txpwm_level_prepare
   // Keep copies of the widely used results, each for its own group of loads
   (* keep *)
   always_ff @(posedge clk) begin
-    for (int copy = 0; copy < 4; copy++) begin
+    for (int copy = 0; copy < 5; copy++) begin
       held_first[copy] <= found_first;
     end
     for (int copy = 0; copy < 2; copy++) begin

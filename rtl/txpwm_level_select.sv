@@ -22,7 +22,7 @@ module txpwm_level_select
   input  logic [2:0]                 search_level_next,
   input  logic [6:0]                 search_ready_next,
   input  logic [7:0]                 search_ready_pulse_next,
-  input  logic                       held_first [4],
+  input  logic                       held_first [5],
   input  logic [5:0]                 held_first_time,
   input  logic [2:0]                 held_first_level,
   input  logic [6:0]                 held_first_ready,
@@ -70,9 +70,9 @@ module txpwm_level_select
   logic [2:0] start_late_second [3];
 
   // crossing layout, its comparisons and the next target, registered for stage 6
-  logic [2:0] hit_first_q;
-  logic [2:0] start_late_q;
-  logic [2:0] hit_second_q [3];
+  logic [5:0][2:0] hit_first_q;
+  logic [2:0][2:0] start_late_q;
+  logic [1:0][5:0] hit_second_q;
   logic [2:0] start_late_second_q [3];
   logic [5:0] start_q;
   logic [7:0] start_pulse_q;
@@ -175,10 +175,16 @@ module txpwm_level_select
     .start_late_second  (start_late_second)
   );
 
+  // Keep a copy of the comparisons for each group of results that they pick. The ready time after a pulse is
+  // not used here, so its group shares the copy of the ready time.
+  (* keep *)
   always_ff @(posedge clk) begin
-    hit_first_q <= hit_first;
-    start_late_q <= start_late;
-    hit_second_q <= hit_second;
+    hit_first_q <= {6{hit_first}};
+    start_late_q <= {3{start_late}};
+    hit_second_q <= {2{hit_second[2][2], hit_second[1][2:1], hit_second[0]}};
+  end
+
+  always_ff @(posedge clk) begin
     start_late_second_q <= start_late_second;
     start_q <= boundary;
     start_pulse_q <= boundary_pulse;
@@ -218,7 +224,7 @@ module txpwm_level_select
   // Pick the steps after the boundary, from the channel's start or after a held step. After a held step
   // only the first step found here is taken.
   txpwm_level_search u_search (
-    .hit_first           (hit_first_q),
+    .hit_first           ({hit_first_q[5:3], hit_first_q[2], hit_first_q[2:0]}),
     .start_late          (start_late_q),
     .hit_second          (hit_second_q),
     .start_late_second   (start_late_second_q),
@@ -243,7 +249,7 @@ module txpwm_level_select
 
   // combine the steps before and after the boundary
   assign found_first = held_first[0] || new_first;
-  assign level_first = held_first[0] ? held_first_level : new_first_level;
+  assign level_first = held_first[4] ? held_first_level : new_first_level;
   assign time_first = held_first[1] ? held_first_time : new_first_time;
   assign ready_first = held_first[2] ? held_first_ready : new_first_ready;
 

@@ -44,12 +44,15 @@ proc sinks {net} {
     return [list $pins [llength [$net getBTerms]]]
 }
 
-# Count the loads behind buffers and inverters, for information
+# Count the loads of a net and of the buffers and inverters behind it
 proc tree_loads {net} {
     set loads 0
     set nets [list $net]
+    set seen {}
     while {[llength $nets]} {
         set nets [lassign $nets net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
         lassign [sinks $net] pins ports
         incr loads $ports
         foreach iterm $pins {
@@ -97,9 +100,8 @@ if {!$routed} {
     finish
 }
 puts "Register fanout of txpwm_tile in $database ($routed routed nets)"
-puts "Counted: the sink pins on each register's own output net, that is the cell inputs and output ports it"
-puts "drives directly after buffering. A buffer or inverter on the net counts as one sink. Antenna diodes are"
-puts "not counted. The loads behind buffers are listed for information only."
+puts "Counted: the sinks of each register output, that is the cell inputs and output ports that it drives directly"
+puts "or through buffers and inverters, which count as no sink themselves. Antenna diodes are not counted."
 
 # Count every register output
 set registers 0
@@ -112,9 +114,8 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         lassign [sinks $net] pins ports
-        set count [expr {[llength $pins] + $ports}]
-        lappend rows [list $count [string map {\\ {}} [$inst getName]] [[$iterm getMTerm] getName] \
-            [string map {\\ {}} [$net getName]] $net]
+        lappend rows [list [tree_loads $net] [expr {[llength $pins] + $ports}] \
+            [string map {\\ {}} [$inst getName]] [[$iterm getMTerm] getName] [string map {\\ {}} [$net getName]]]
     }
 }
 if {!$registers} {
@@ -123,30 +124,20 @@ if {!$registers} {
 }
 
 # Report the top ten
-set rows [lsort -integer -decreasing -index 0 [lsort -index 1 $rows]]
-puts [format "%6s %6s  %-60s %s" sinks tree register net]
+set rows [lsort -integer -decreasing -index 0 [lsort -index 2 $rows]]
+puts [format "%6s %6s  %-60s %s" sinks direct register net]
 foreach row [lrange $rows 0 9] {
-    lassign $row count name pin net_name net
-    puts [format "%6d %6d  %-60s %s" $count [tree_loads $net] $name/$pin $net_name]
+    lassign $row loads direct name pin net_name
+    puts [format "%6d %6d  %-60s %s" $loads $direct $name/$pin $net_name]
 }
-
-# Find the largest buffered tree, for information
-set widest {0 none}
-foreach row $rows {
-    set loads [tree_loads [lindex $row 4]]
-    if {$loads > [lindex $widest 0]} {
-        set widest [list $loads [lindex $row 1]/[lindex $row 2]]
-    }
-}
-puts "Largest load count behind one register, through its buffers: [lindex $widest 0] ([lindex $widest 1])"
 
 set over {}
 foreach row $rows {
     if {[lindex $row 0] > $limit} {
-        lappend over "[lindex $row 1] ([lindex $row 0])"
+        lappend over "[lindex $row 2]/[lindex $row 3] ([lindex $row 0])"
     }
 }
-set worst [lindex $rows 0 0]
+set worst [lindex $rows 0]
 result fanout [expr {![llength $over]}] \
-    "$registers registers, largest fanout $worst sinks, at most $limit allowed[expr {[llength $over] ? ", over: [llength $over] registers, [join [lrange $over 0 3] {, }]" : ""}]"
+    "$registers registers, largest fanout [lindex $worst 0] sinks ([lindex $worst 2]/[lindex $worst 3]), at most $limit allowed[expr {[llength $over] ? ", over: [llength $over] registers, [join [lrange $over 0 3] {, }]" : ""}]"
 finish

@@ -46,8 +46,8 @@ if [[ $(cat "$work/good.rc") -ne 0 ]]; then
     failures=$((failures + 1))
 fi
 
-# Hang 40 more loads on one register's output net
-echo "Spoiling: 40 more buffers on one register's output net"
+# Hang 40 more loads behind a buffer on one register's output net
+echo "Spoiling: 40 more gate inputs behind a buffer on one register's output net"
 if SPOIL_KIND=extra-loads SPOIL_INPUT=$work/good.odb SPOIL_OUTPUT=$work/loaded.odb \
     openroad -exit -no_init scripts/test_spoil.tcl > "$work/loaded.spoil.log" 2>&1 && [[ -s $work/loaded.odb ]]; then
     run_check loaded "$work/loaded.odb"

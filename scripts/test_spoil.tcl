@@ -66,7 +66,7 @@ switch $kind {
         write_verilog $output
     }
     extra-loads {
-        # Hang 40 more buffers on the first register's output net
+        # Hang 40 more gate inputs on the first register's output net, behind one new buffer
         read_db $input
         set block [ord::get_db_block]
         foreach inst [$block getInsts] {
@@ -75,11 +75,15 @@ switch $kind {
                 break
             }
         }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] spoil_buffer]
+        [$buffer findITerm A] connect $net
+        set branch [odb::dbNet_create $block spoil_branch]
+        [$buffer findITerm X] connect $branch
         for {set index 0} {$index < 40} {incr index} {
-            set load [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] spoil_load_$index]
-            [$load findITerm A] connect $net
+            set load [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_nand2_1] spoil_load_$index]
+            [$load findITerm A] connect $branch
         }
-        puts "Loaded [$net getName] with 40 more buffers"
+        puts "Loaded [$net getName] with 40 more gate inputs behind a buffer"
         write_db $output
     }
     move-tile {

@@ -56,9 +56,9 @@ module search_split_check (
   );
 
   txpwm_level_search u_search (
-    .hit_first           (hit_first),
-    .start_late          (start_late),
-    .hit_second          (hit_second),
+    .hit_first           ({7{hit_first}}),
+    .start_late          ({3{start_late}}),
+    .hit_second          ({2{hit_second[2][2], hit_second[1][2:1], hit_second[0]}}),
     .start_late_second   (start_late_second),
     .segment_start       (segment_start),
     .segment_start_pulse (segment_start_pulse),
