@@ -19,6 +19,13 @@ echo "== reference model"
 python3 model/test_model.py | tee "$out/model.log"
 tail -1 "$out/model.log" | grep -q '^PASS$' || { echo "CI FAIL: reference model"; exit 1; }
 
+# see each own check's verdict follow its exit and signoff/pending, and the bench ratio checks tell their cases
+echo "== own check verdicts"
+bash scripts/test_pending.sh | tee "$out/pending_test.log"
+tail -1 "$out/pending_test.log" | grep -q '^Pending test: every verdict as expected$' || { echo "CI FAIL: own check verdicts"; exit 1; }
+bash scripts/test_bench_ratio.sh | tee "$out/bench_ratio_test.log"
+tail -1 "$out/bench_ratio_test.log" | grep -q '^Bench ratio test: every case caught$' || { echo "CI FAIL: bench ratio checks"; exit 1; }
+
 # check that each configuration register group loads in the cycle in which its write is answered
 echo "== register file load check"
 make --no-print-directory regfile-check | tee "$out/regfile_check.log"

@@ -14,10 +14,10 @@ modes=(func shift)
 corners=(slow typ fast)
 declare -A corner_name=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 declare -A corner_scale=([slow]=1.12 [typ]=1 [fast]=0.88)
-release_checks="stage_balance_txpwm_tile stage_balance_txpwm latency routed_fanout output_skew outline flat_timing insertion_delay
-    scan_flush reset_xcheck bench_ratio"
+release_checks="stage_balance_txpwm_tile stage_balance_txpwm latency routed_fanout output_skew tile_utilization outline
+    flat_timing insertion_delay scan_flush reset_xcheck bench_ratio bench_watchdog"
 declare -A own_checks_of=(
-    [txpwm_tile]="stage_balance_txpwm_tile routed_fanout outline scan_flush"
+    [txpwm_tile]="stage_balance_txpwm_tile routed_fanout tile_utilization scan_flush"
     [txpwm]=$release_checks)
 declare -A flat_timing_of=([txpwm]=flat_timing)
 failures=()
@@ -151,9 +151,14 @@ EOF
         fail "signoff-log-$level" "$signoff/signoff_$level.log has no SIGNOFF PASS or OPEN line"
     grep -q "^PASS signoff_$level " "$signoff/summary.txt" || fail "summary-$level" "$signoff/summary.txt does not pass signoff_$level"
 done
-# An own check may be open only where signoff/pending lists it, and its row goes out with the open items
+# An own check may be open only where signoff/pending lists it, and its row goes out with the open items. Each
+# check must have exactly one verdict line, so that a failed run of a listed check cannot stand beside an open one.
 for check in "${own_checks[@]}"; do
-    if grep -q "^OPEN $check " "$signoff/summary.txt"; then
+    verdicts=$(grep -cE "^(PASS|OPEN|FAIL) $check " "$signoff/summary.txt")
+    verdict=$(grep -m1 -oE "^(PASS|OPEN|FAIL) $check " "$signoff/summary.txt")
+    if [[ $verdicts -ne 1 ]]; then
+        fail "own-$check" "$signoff/summary.txt has $verdicts verdict lines of $check, not one"
+    elif [[ $verdict == "OPEN $check " ]]; then
         row=$(grep -m1 "^$check[[:space:]]" signoff/pending) || {
             fail "own-$check" "$signoff/summary.txt leaves $check open, which signoff/pending does not list"
             continue
@@ -164,8 +169,8 @@ for check in "${own_checks[@]}"; do
             fi
         done
         echo "OPEN own check $check, listed in signoff/pending"
-    else
-        grep -q "^PASS $check " "$signoff/summary.txt" || fail "own-$check" "$signoff/summary.txt does not pass $check"
+    elif [[ $verdict != "PASS $check " ]]; then
+        fail "own-$check" "$signoff/summary.txt does not pass $check"
     fi
 done
 tail -1 "$signoff/summary.txt" |

@@ -1,9 +1,8 @@
-# Tile utilization, tile channels and die outline
+# Tile channels and die outline
 
 # Run from the project's root:
 #   openroad -exit -no_init scripts/outline.tcl
-# OUTLINE_TILE_DB and OUTLINE_TOP_DB name other databases than build/txpwm_tile/6_final.odb and
-# build/txpwm/6_final.odb.
+# OUTLINE_TOP_DB names another database than build/txpwm/6_final.odb.
 
 set failures 0
 
@@ -14,9 +13,16 @@ proc result {item passed text} {
     }
 }
 
-# Open a database of one level apart from the session's own
-proc open_level {variable default level} {
-    set path [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
+proc microns {block value} {
+    return [expr {double($value) / [$block getDbUnitsPerMicron]}]
+}
+
+# Channels between tiles and the die outline
+set channel_limit 30.0
+set aspect_low 2.4
+set aspect_high 2.6
+set path [expr {[info exists env(OUTLINE_TOP_DB)] ? $env(OUTLINE_TOP_DB) : "build/txpwm/6_final.odb"}]
+if {[catch {
     if {![file exists $path]} {
         error "no database $path"
     }
@@ -26,55 +32,12 @@ proc open_level {variable default level} {
     if {$chip eq "NULL"} {
         error "$path holds no design"
     }
-    set block [$chip getBlock]
-    if {[$block getName] ne $level} {
-        error "top cell of $path is [$block getName], not $level"
+    set top [$chip getBlock]
+    if {[$top getName] ne "txpwm"} {
+        error "top cell of $path is [$top getName], not txpwm"
     }
-    puts "Read $level from $path"
-    return $block
-}
-
-proc microns {block value} {
-    return [expr {double($value) / [$block getDbUnitsPerMicron]}]
-}
-
-# Tile utilization
-# The target is the value at which the tile's outline is sized, not a ceiling: a tile far below it wastes the
-# die area that the outline plan gives it, and one above it loses the routing room. Accept one point either side.
-set target 58.0
-set band 1.0
-if {[catch {
-    set tile [open_level OUTLINE_TILE_DB build/txpwm_tile/6_final.odb txpwm_tile]
-    set cell_area 0.0
-    set cells 0
-    foreach inst [$tile getInsts] {
-        set master [$inst getMaster]
-        if {[$master isFiller]} continue
-        if {[$master isBlock]} {
-            error "macro [$inst getName] in the tile"
-        }
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-        incr cells
-    }
-    set core [$tile getCoreArea]
-    set core_area [expr {double([$core dx]) * [$core dy]}]
-    if {$core_area <= 0} {
-        error "the tile has no core area"
-    }
-    set utilization [expr {100.0 * $cell_area / $core_area}]
-    set micron2 [expr {double([$tile getDbUnitsPerMicron]) ** 2}]
-    result utilization [expr {abs($utilization - $target) <= $band + 1e-9}] [format \
-        "%.1f%% of the tile's core (%.0f um2 of standard cells in %d instances, fill and decap cells excluded, core %.2f x %.2f um), %.0f%% +- %.0f point accepted" \
-        $utilization [expr {$cell_area / $micron2}] $cells [microns $tile [$core dx]] [microns $tile [$core dy]] $target $band]
+    puts "Read txpwm from $path"
 } message]} {
-    result utilization 0 "cannot be measured: $message"
-}
-
-# Channels between tiles and the die outline
-set channel_limit 30.0
-set aspect_low 2.4
-set aspect_high 2.6
-if {[catch {set top [open_level OUTLINE_TOP_DB build/txpwm/6_final.odb txpwm]} message]} {
     result channels 0 "cannot be measured: $message"
     result aspect 0 "cannot be measured: $message"
 } else {

@@ -4,13 +4,14 @@ set -uo pipefail
 
 cores="${NUM_CORES:-8}"
 out=build/signoff
-mkdir -p "$out"
 summary="$out/summary.txt"
-: > "$summary"
 failures=0
 open_items=0
 
 # Run one check, keep its log and record its verdict
+# An own check exits 0 when it passes. A check of a single item exits 3 when it ran and only that item missed its
+# limit, and that exit alone leaves the sign-off open, where signoff/pending has a row under the check's name; any
+# other exit fails. Exit 2 is avoided, because bash and the signoff command give it for errors of their own.
 run_check() {
   local name=$1
   shift
@@ -20,8 +21,7 @@ run_check() {
   local status=$?
   tail -5 "$out/$name.log"
   local verdict=PASS
-  if [[ $status -ne 0 ]] && grep -q "^$name[[:space:]]" signoff/pending; then
-    # A listed miss of an own check leaves the sign-off open, as a pending row does at a level
+  if [[ $status -eq 3 ]] && grep -q "^$name[[:space:]]" signoff/pending; then
     verdict=OPEN
     open_items=$((open_items + 1))
   elif [[ $status -ne 0 ]]; then
@@ -30,6 +30,11 @@ run_check() {
   fi
   echo "$verdict $name ($(( $(date +%s) - start )) s, log $out/$name.log)" | tee -a "$summary"
 }
+
+# Stop here when sourced, so that a test can call run_check alone
+[[ ${BASH_SOURCE[0]} == "$0" ]] || return 0
+mkdir -p "$out"
+: > "$summary"
 
 # Run the signoff command at each level, the tile first, since the top's levels check reads the tile's run.
 # SIGNOFF_RECORD=1 renews runs/signoff.csv after a change that moves the main figures, and SIGNOFF_RELEASE=1
@@ -68,6 +73,7 @@ done
 run_check latency env NUM_CORES="$cores" openroad -exit -no_init scripts/latency.tcl
 run_check routed_fanout env NUM_CORES="$cores" openroad -exit -no_init scripts/routed_fanout.tcl
 run_check output_skew env NUM_CORES="$cores" bash scripts/output_skew.sh
+run_check tile_utilization env NUM_CORES="$cores" openroad -exit -no_init scripts/tile_utilization.tcl
 run_check outline env NUM_CORES="$cores" openroad -exit -no_init scripts/outline.tcl
 # Time the levels flat on sign-off's own netlists and parasitics of each corner
 run_check flat_timing env FLAT_TOP_NETLIST=$out/txpwm/layout/final.v FLAT_TILE_NETLIST=$out/txpwm_tile/layout/final.v \
@@ -80,8 +86,10 @@ run_check worst_paths env PATHS_RUN="${SIGNOFF_RUN:-unnamed}" bash scripts/worst
 run_check insertion_delay env INSERTION_CORNER=slow INSERTION_TILE=view INSERTION_MEAN_MAX=2.20 \
   INSERTION_TILE_PIN_SPREAD=0.05 NUM_CORES="$cores" sta -no_splash -exit scripts/insertion_delay.tcl
 run_check scan_flush bash scripts/scan_flush.sh
-# Run the locked bench's collide run and reset sweep at the timed clk period
+# Run the locked bench's collide run and reset sweep at the timed clk period, then judge from their logs whether
+# they finished within the watchdog
 run_check bench_ratio bash scripts/bench_ratio.sh
+run_check bench_watchdog bash scripts/bench_watchdog.sh
 run_check reset_xcheck bash scripts/reset_xcheck.sh
 
 # Write the verdict last into the summary too

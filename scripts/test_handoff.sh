@@ -114,6 +114,28 @@ run_case unlisted_own scripts/handoff.sh HANDOFF_BUILD="$build" HANDOFF_SIGNOFF=
     HANDOFF_OUT="$work/unlisted_own/handoff" HANDOFF_WORK="$work/unlisted_own/handoff_work"
 expect_fail unlisted_own HANDOFF "^FAIL own-latency: .* leaves latency open, which signoff/pending does not list"
 
+# Let a check that signoff/pending lists fail; its row must not go out as an open item
+link_copy "$signoff" "$work/listed_fail/signoff"
+rm "$work/listed_fail/signoff/summary.txt"
+sed -E 's/^(PASS|OPEN) tile_utilization /FAIL tile_utilization /' "$signoff/summary.txt" \
+    > "$work/listed_fail/signoff/summary.txt"
+run_case listed_fail scripts/handoff.sh HANDOFF_BUILD="$build" HANDOFF_SIGNOFF="$work/listed_fail/signoff" \
+    HANDOFF_OUT="$work/listed_fail/handoff" HANDOFF_WORK="$work/listed_fail/handoff_work"
+expect_fail listed_fail HANDOFF "^FAIL own-tile_utilization: .* does not pass tile_utilization"
+if [[ -n $(find "$work/listed_fail/handoff" -name open_items.txt 2> /dev/null) ]]; then
+    echo "MISSED listed_fail: an open_items.txt was written (see $work/listed_fail/handoff)"
+    failures=$((failures + 1))
+fi
+
+# Give the same listed check a failed verdict beside its open or passed one
+link_copy "$signoff" "$work/listed_twice/signoff"
+rm "$work/listed_twice/signoff/summary.txt"
+sed -E '/^(PASS|OPEN) tile_utilization /{p;s/^(PASS|OPEN) /FAIL /}' "$signoff/summary.txt" \
+    > "$work/listed_twice/signoff/summary.txt"
+run_case listed_twice scripts/handoff.sh HANDOFF_BUILD="$build" HANDOFF_SIGNOFF="$work/listed_twice/signoff" \
+    HANDOFF_OUT="$work/listed_twice/handoff" HANDOFF_WORK="$work/listed_twice/handoff_work"
+expect_fail listed_twice HANDOFF "^FAIL own-tile_utilization: .* has 2 verdict lines of tile_utilization, not one"
+
 # Leave the top open on a goal that the pending list does not name
 link_copy "$signoff" "$work/unlisted_open/signoff"
 rm "$work/unlisted_open/signoff/txpwm/report.json"

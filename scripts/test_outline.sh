@@ -4,41 +4,37 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Take the routed tile and top; each spoiled copy must fail its own item
-tile_db=${1:-build/txpwm_tile/6_final.odb}
-top_db=${2:-build/txpwm/6_final.odb}
-work=build/own_checks/outline_test
+# Take the routed top; each spoiled copy must fail its own item
+top_db=${1:-build/txpwm/6_final.odb}
+work=${OUTLINE_TEST_WORK:-build/own_checks/outline_test}
 mkdir -p "$work"
 export NUM_CORES=${NUM_CORES:-3}
 failures=0
 
-for database in "$tile_db" "$top_db"; do
-    if [[ ! -f $database ]]; then
-        echo "FAIL: no database $database"
-        exit 1
-    fi
-done
+if [[ ! -f $top_db ]]; then
+    echo "FAIL: no database $top_db"
+    exit 1
+fi
 
-# Work on copies, since the flow may rewrite them meanwhile
-cp "$tile_db" "$work/tile.odb"
+# Work on a copy, since the flow may rewrite the database meanwhile
 cp "$top_db" "$work/top.odb"
 
-# Run the check on a pair of databases; keep its output and exit code
+# Run the check on a database; keep its output and exit code
 run_check() {
-    local name=$1 tile=$2 top=$3
-    OUTLINE_TILE_DB=$tile OUTLINE_TOP_DB=$top openroad -exit -no_init scripts/outline.tcl > "$work/$name.log" 2>&1
+    local name=$1 top=$2
+    OUTLINE_TOP_DB=$top openroad -exit -no_init scripts/outline.tcl > "$work/$name.log" 2>&1
     echo $? > "$work/$name.rc"
 }
 
-# Expect an item to fail and the check to exit non-zero
+# Expect an item to fail and the check to exit 1, which no pending row can leave open
 expect_fail() {
     local name=$1 item=$2
     local rc
     rc=$(cat "$work/$name.rc")
-    if [[ $rc -ne 0 ]] && grep -q "^FAIL $item:" "$work/$name.log"; then
+    if [[ $rc -eq 1 ]] && grep -q "^FAIL $item:" "$work/$name.log"; then
         echo "ok     $name: $(grep "^FAIL $item:" "$work/$name.log" | head -1 | cut -c1-170)"
     else
-        echo "MISSED $name: exit $rc, no 'FAIL $item' line (see $work/$name.log)"
+        echo "MISSED $name: exit $rc, not 1 with a 'FAIL $item' line (see $work/$name.log)"
         failures=$((failures + 1))
     fi
 }
@@ -67,38 +63,29 @@ spoil() {
     fi
 }
 
-echo "Checking $tile_db and $top_db"
-run_check good "$work/tile.odb" "$work/top.odb"
+echo "Checking $top_db"
+run_check good "$work/top.odb"
 grep -E "^(PASS|FAIL) |^Outline check" "$work/good.log"
 expect_pass good channels
 expect_pass good aspect
 
-# Size the tile's core to 58% and to 61% of its cells: the first must pass and the second fail
-if spoil core58 core-at "$work/tile.odb" SPOIL_PERCENT=58; then
-    run_check core58 "$work/core58.odb" "$work/top.odb"
-    expect_pass core58 utilization
-fi
-if spoil core61 core-at "$work/tile.odb" SPOIL_PERCENT=61; then
-    run_check core61 "$work/core61.odb" "$work/top.odb"
-    expect_fail core61 utilization
-fi
-
 # Move the third tile 20 um east
 if spoil moved move-tile "$work/top.odb"; then
-    run_check moved "$work/tile.odb" "$work/moved.odb"
+    run_check moved "$work/moved.odb"
     expect_fail moved channels
 fi
 
 # Narrow the die to 2.2:1
 if spoil narrow narrow-die "$work/top.odb"; then
-    run_check narrow "$work/tile.odb" "$work/narrow.odb"
+    run_check narrow "$work/narrow.odb"
     expect_fail narrow aspect
 fi
 
 # Leave out the top
 echo "Checking without the top database"
-run_check missing "$work/tile.odb" "$work/no_such.odb"
+run_check missing "$work/no_such.odb"
 expect_fail missing channels
+expect_fail missing aspect
 
 if [[ $failures -ne 0 ]]; then
     echo "Outline test: $failures spoiled inputs not caught"
