@@ -40,6 +40,10 @@ module txpwm_lane_bounds
   logic [17:0] down_b;
   logic [17:0] first_a;
   logic [17:0] first_b;
+  logic [16:0] remainder_low_a;
+  logic [16:0] remainder_low_b;
+  logic remainder_sign_a;
+  logic remainder_sign_b;
 
   // count thresholds 0, 16384, 32768 and 49152 strictly below a point
   function automatic logic [2:0] level_of(input logic [17:0] value);
@@ -102,17 +106,22 @@ module txpwm_lane_bounds
   assign first_a = step_up ? up_a : down_a;
   assign first_b = step_up ? up_b : down_b;
 
-  // Keep a copy of each remainder's sign for the upper half of the next divide step, since one register could
-  // not drive the whole step within the fanout limit
+  // Keep each remainder's sign and a copy of it for the upper half of the next divide step, since one register
+  // could not drive the whole step within the fanout limit
   (* keep *)
   always_ff @(posedge clk) begin
-    remainder_a <= first_a;
-    remainder_b <= first_b;
+    remainder_sign_a <= first_a[17];
+    remainder_sign_b <= first_b[17];
     sign_a <= first_a[17];
     sign_b <= first_b[17];
   end
 
+  assign remainder_a = {remainder_sign_a, remainder_low_a};
+  assign remainder_b = {remainder_sign_b, remainder_low_b};
+
   always_ff @(posedge clk) begin
+    remainder_low_a <= first_a[16:0];
+    remainder_low_b <= first_b[16:0];
     quotient_a <= {5'd0, ~first_a[17]};
     quotient_b <= {5'd0, ~first_b[17]};
     denominator <= step_up ? rise : fall;

@@ -57,28 +57,40 @@ module txpwm_lane_divide #(
   // Register the results, or hand them on within the stage where the level selector starts beside the
   // last step
   if (REGISTERED) begin : g_register
-    // Keep a copy of each remainder's sign for the next stage's first step, where that step forms every bit
-    (* keep *)
-    always_ff @(posedge clk) begin
-      remainder_a_next <= partial_a[STEPS];
-      remainder_b_next <= partial_b[STEPS];
-    end
-
-    if (SIGN_COPY) begin : g_sign
-      (* keep *)
-      always_ff @(posedge clk) begin
-        sign_a_next <= partial_a[STEPS][17];
-        sign_b_next <= partial_b[STEPS][17];
-      end
-    end else begin : g_no_sign
-      assign sign_a_next = remainder_a_next[17];
-      assign sign_b_next = remainder_b_next[17];
-    end
+    logic [16:0] remainder_low_a;
+    logic [16:0] remainder_low_b;
+    logic remainder_sign_a;
+    logic remainder_sign_b;
 
     always_ff @(posedge clk) begin
       denominator_next <= denominator;
+      remainder_low_a <= partial_a[STEPS][16:0];
+      remainder_low_b <= partial_b[STEPS][16:0];
       quotient_a_next <= bits_a[STEPS];
       quotient_b_next <= bits_b[STEPS];
+    end
+
+    assign remainder_a_next = {remainder_sign_a, remainder_low_a};
+    assign remainder_b_next = {remainder_sign_b, remainder_low_b};
+
+    // Keep each remainder's sign and a copy of it where the next stage's first step forms every bit, the copy
+    // for the upper half of that step
+    if (SIGN_COPY) begin : g_sign
+      (* keep *)
+      always_ff @(posedge clk) begin
+        remainder_sign_a <= partial_a[STEPS][17];
+        remainder_sign_b <= partial_b[STEPS][17];
+        sign_a_next <= partial_a[STEPS][17];
+        sign_b_next <= partial_b[STEPS][17];
+      end
+    end else begin : g_one_sign
+      always_ff @(posedge clk) begin
+        remainder_sign_a <= partial_a[STEPS][17];
+        remainder_sign_b <= partial_b[STEPS][17];
+      end
+
+      assign sign_a_next = remainder_sign_a;
+      assign sign_b_next = remainder_sign_b;
     end
   end else begin : g_pass
     logic unused_clk;

@@ -22,7 +22,7 @@ set lane {g_lane\[\d+\]\.u_lane}
 set tile_stages [list \
     1 "multiply, point value, previous point read" "^$lane\\.(u_scale\\.point|u_bounds\\.start_point)\\\[" \
     2 "thresholds, numerators, first quotient bit" \
-        "^$lane\\.u_bounds\\.(remainder_a|remainder_b|quotient_a|quotient_b|denominator|level_start|rising|crossings|g_bank\\\[\\d+\\\]\\.stored)(\\\[|\\$)" \
+        "^$lane\\.u_bounds\\.(remainder_\\w+|quotient_a|quotient_b|denominator|level_start|rising|crossings|g_bank\\\[\\d+\\\]\\.stored)(\\\[|\\$)" \
     3 "divide, quotient bits 2 and 3" "^$lane\\.g_divide\\\[3\\\]\\.u_divide\\." \
     4 "divide, quotient bits 4 and 5, state read" \
         "^$lane\\.(g_divide\\\[4\\\]\\.u_divide\\.|u_prepare\\.\\w+_q(\\\[|\\$)|u_select\\.phase_q(\\\[|\\$))" \
