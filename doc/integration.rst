@@ -785,5 +785,5 @@ Known weaknesses
 - The abstract carries no antenna figures (Placement and routing).
 - The tile's timing view reads the tile registers' insertion 0.04 to 0.09 ns early at slow (Clocks).
 - The SRAM arrays have no self-test and can be tested only over APB, with one pattern for all lanes (SRAMs).
-- In release 3.0 the locked testbench's collide run and reset sweep do not finish at 6.666 ns, because with ``pclk`` at three ``clk`` periods its write alignment waits thousands of cycles, so sign-off runs them at 7.407 ns and the own check that runs them at 6.666 ns stays open (``signoff/pending``).
+- In release 3.0 the locked testbench's collide run and reset sweep do not finish at 6.666 ns, because with ``pclk`` at three ``clk`` periods its write alignment waits thousands of cycles, so sign-off runs them at 7.407 ns. At 6.666 ns the own check of their comparisons must pass, and the check that they finish within their watchdog stays open (``signoff/pending``).
 - In release 3.0 the routed tile fills 53.4% of its frozen core, under the band of 57% to 59% that the outline was sized for, and that item stays open (``signoff/pending``).

@@ -6,9 +6,9 @@ module reset_xcheck_tb;
   localparam real CLK_PERIOD = 7.407;
   localparam real PCLK_PERIOD = 20.0;
 
-  // Minimum reset lengths: rst_n 8 clk and 4 pclk cycles, preset_n 4 pclk and 4 clk cycles
+  // Minimum reset lengths: rst_n 8 clk and 4 pclk cycles, preset_n 4 pclk and 12 clk cycles
   localparam real RST_LOW = 8 * CLK_PERIOD > 4 * PCLK_PERIOD ? 8 * CLK_PERIOD : 4 * PCLK_PERIOD;
-  localparam real PRESET_LOW = 4 * PCLK_PERIOD > 4 * CLK_PERIOD ? 4 * PCLK_PERIOD : 4 * CLK_PERIOD;
+  localparam real PRESET_LOW = 4 * PCLK_PERIOD > 12 * CLK_PERIOD ? 4 * PCLK_PERIOD : 12 * CLK_PERIOD;
   localparam int SETTLE_PCLK = 40;
   localparam int READ_TIMEOUT = 40;
 
