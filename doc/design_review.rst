@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, and reviewed again later by working concrete cases through it.
 Each row gives the failing case, its severity, the fix and the test or run that covers it.
-Rows R1 to R8 come from the first review, rows S1 to S5 from the second, rows D1 and D2 from faults found while the specification was written, rows F1 onwards from the first sign-off runs of the routed top (run P5), whose fixes changed the RTL before its freeze, rows M1-1 to M1-4 from the review of change M1, the transmit channel mask of release 1.1, rows P1-1 to P1-3 from the review of change P1, release 2.0, and rows S1-1 to S1-5 from the review of change S1, release 3.0 at 150 MHz.
+Rows R1 to R8 come from the first review, rows S1 to S5 from the second, rows D1 and D2 from faults found while the specification was written, rows F1 onwards from the first sign-off runs of the routed top (run P5), whose fixes changed the RTL before its freeze, rows M1-1 to M1-4 from the review of change M1, the transmit channel mask of release 1.1, rows P1-1 to P1-3 from the review of change P1, release 2.0, rows S1-1 to S1-5 from the review of change S1, release 3.0 at 150 MHz, and rows C1 and C2 from faults found in the own checks after release 3.0.
 Rows M1-1 to M1-4 name release 1.1's sign-off configuration ``txpwm_mask`` and its ECO, whose files are at commit 4d89ce1.
 Since the mask was folded into the main sources (commit a500415), the sign-off configurations of both levels run the mask's bench runs, and the top's plants the mask faults.
 
@@ -160,7 +160,7 @@ Since the mask was folded into the main sources (commit a500415), the sign-off c
      - The frozen tile outline leaves about 2.2% of the tile's cell area for sizing, hold cells and flops that a moved stage boundary adds.
      - medium
      - Each change states what it adds at placement. The lane retiming added 36 flops and took about 12,800 um2 of logic out, and the tile's smaller clock tree about 6,000 um2 of buffers, so the tile fell below the band's lower end instead, which stays open with its figure and cause in ``signoff/pending``.
-     - own check ``outline`` at the baseline (P27, 54.3% at placement and 58.0% routed) and on the routed tile of run P33 (53.4%, open)
+     - own check ``tile_utilization``, part of ``outline`` until run P35, at the baseline (P27, 54.3% at placement and 58.0% routed), on the routed tile of run P33 (53.4%, open) and on that of run P35 with the replicated selects (56.2%, open)
    * - S1-4
      - At the energy goal the top draws about 11% more current at 150 MHz, so a level at over 0.90% of static drop in release 2.0 would exceed its 1.0% share. The measured drops make it a case that does not occur.
      - low
@@ -171,3 +171,13 @@ Since the mask was folded into the main sources (commit a500415), the sign-off c
      - low
      - The SRAM read is budgeted with the derated access, the gate, the register's setup and the uncertainty, and each lane stage with setup, uncertainty, clock variation and skew. The terms of the worst SRAM read and lane paths are listed in the run records.
      - runs P27 and P28 (SRAM read terms at global route before and after its registers moved to the pins) and the worst paths of both levels at both corners in ``runs/paths`` from run P33
+   * - C1
+     - The routed fanout check counts only the pins on a register's own net, which repair holds to the Liberty limit of 8, so it cannot fail, and 28 tile registers of release 3.0 drive 33 to 67 sinks through buffers and inverters.
+     - high
+     - The check counts through buffers and inverters, and each select that broke the limit has kept copies in the RTL, each for its own group of loads (specification, Register replication).
+     - ``scripts/routed_fanout.tcl`` on the rebuilt tile of release 3.0 (fails, 67 sinks) and on the tile of run P35 (27 sinks), and ``scripts/test_routed_fanout.sh`` with 40 loads behind a buffer
+   * - C2
+     - A row of ``signoff/pending`` opens every failing item of its own check, so a channel or aspect failure of the outline check, or a compare error of the bench ratio check, ends the sign-off open instead of failed.
+     - medium
+     - The tile utilization and the watchdog stops have scripts and keys of their own, and only exit 3 of a single-item check under a listed key gives OPEN.
+     - ``scripts/test_pending.sh`` and ``scripts/test_bench_ratio.sh`` in CI, and ``scripts/test_tile_utilization.sh`` on the routed tile of run P35

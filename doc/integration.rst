@@ -14,7 +14,7 @@ Views
 
 ``make signoff`` builds both levels from the repository and the installed tools and runs their sign-off.
 ``make handoff`` then takes the views of the signed-off build, exports the constraints, checks their timing against sign-off and copies everything to ``build/handoff/LEVEL/``, and it stops if sign-off did not pass.
-The views of release 3.0 come from the main sources (run P33).
+The views of the main sources come from run P35, in which the tile holds the kept copies of its replicated selects (specification, Register replication), and those of release 3.0 from its commit 255806a (run P33).
 Those of the earlier releases come from a checkout of their release commits, 88f7cd5 for release 1.0, 4d89ce1 for release 1.1 and dc3ceab for release 2.0, and the README (Earlier releases) gives the commands.
 Sign-off at the commits of releases 1.0 and 1.1 now fails its lock check, because the locked testbench is the one that the main sources hold since the mask was folded in, so ``make handoff`` there stops; at release 2.0's commit the lock check passes.
 You integrate the top, ``txpwm``.
@@ -786,4 +786,4 @@ Known weaknesses
 - The tile's timing view reads the tile registers' insertion 0.04 to 0.09 ns early at slow (Clocks).
 - The SRAM arrays have no self-test and can be tested only over APB, with one pattern for all lanes (SRAMs).
 - In release 3.0 the locked testbench's collide run and reset sweep do not finish at 6.666 ns, because with ``pclk`` at three ``clk`` periods its write alignment waits thousands of cycles, so sign-off runs them at 7.407 ns. At 6.666 ns the own check of their comparisons must pass, and the check that they finish within their watchdog stays open (``signoff/pending``).
-- In release 3.0 the routed tile fills 53.4% of its frozen core, under the band of 57% to 59% that the outline was sized for, and that item stays open (``signoff/pending``).
+- The routed tile fills 56.2% of its frozen core (53.4% in release 3.0), under the band of 57% to 59% that the outline was sized for, and that item stays open (``signoff/pending``).

@@ -565,7 +565,7 @@ Each stage prints the utilization of its rows and stops when the netlist no long
    * - Interface strip
      - 80 high
    * - Tiles
-     - 4 x 724.80 wide, 729.54 high (528,771 um2 each), 57.7% utilization after routing in release 2.0 and 53.4% in release 3.0
+     - 4 x 724.80 wide, 729.54 high (528,771 um2 each), 57.7% utilization after routing in release 2.0, 53.4% in release 3.0 and 56.2% with the replicated selects (run P35)
    * - Channels between tiles
      - 29.76 wide
    * - South strip

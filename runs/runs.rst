@@ -467,3 +467,27 @@ The record of each run is in the file that the last column names.
      - 17,072 (tile), 10,429 (top) logic cells; 78,717 placed cells at both levels
      - 53.4% (tile), 45.0% of rows (top)
      - ``p33_release_3_0.rst``
+   * - P34
+     - 77645ae
+     - all
+     - ``make signoff`` from a clean checkout with an empty ``build/``: the tile with the replicated selects to GDS and views, largest register fanout 27 sinks through buffers and inverters, where the rebuilt tile of release 3.0 has 67 and 28 registers over 32; the top's detailed route stopped on one antenna net after three repair rounds
+     - +0.536 (tile), +0.194 (top at global route)
+     - 0
+     - +0.050 (tile), +0.052 (top at global route)
+     - 0
+     - 0 (tile), 1 antenna net (top)
+     - 17,908 (tile) logic cells (1,892 flops)
+     - 56.8% (tile)
+     - ``p34_register_fanout.rst``
+   * - P35
+     - 74929db
+     - all
+     - ``make signoff`` from a clean checkout with an empty ``build/`` in 150 minutes on 6 threads: both levels SIGNOFF PASS with the period, throughput, energy (80.84 pJ) and power (97.0 mW) goals met; every own check passes but ``tile_utilization`` (56.2%) and ``bench_watchdog``, both open in ``signoff/pending``, ``SIGN-OFF OPEN``; ``make handoff`` after it
+     - +0.556 (tile), +0.103 (top)
+     - 0
+     - +0.044 (tile), +0.050 (top)
+     - 0
+     - 0
+     - 17,556 (tile, 1,882 flops), 10,429 (top) logic cells; 80,653 placed cells at both levels
+     - 56.2% (tile), 45.0% of rows (top)
+     - ``p35_replicated_selects.rst``

@@ -16,48 +16,52 @@ The second picture shows the top's `clk` distribution of release 3.0 (run P33): 
 
 ## Targets and results
 
-Figures of release 3.0 come from run P33: `SIGNOFF_RECORD=1 make signoff` on 8 threads from a clean checkout of commit 255806a with an empty `build/`, which built both levels from the RTL, ran `signoff run` at both levels and the own checks, and ended `SIGN-OFF OPEN`: both levels at SIGNOFF PASS with every goal met, and every own check passing but the two that `signoff/pending` lists.
+Figures of the main sources come from run P35: `SIGNOFF_RECORD=1 SIGNOFF_RUN=P35 make signoff` on 6 threads from a clean checkout of commit 74929db with an empty `build/`, which built both levels from the RTL, ran `signoff run` at both levels and the own checks, and ended `SIGN-OFF OPEN`: both levels at SIGNOFF PASS with every goal met, and every own check passing but the two that `signoff/pending` lists.
+Figures of release 3.0 come from run P33, the same command on 8 threads at commit 255806a, which ended `SIGN-OFF OPEN` in the same way.
 Figures of release 2.0 come from run P26, the same command at commit f534afd, which ended `SIGN-OFF PASS` at 135 MHz.
 Timing is sign-off's, with extracted parasitics, 5% OCV and the kit's slow (1.08 V, 125 C) and fast corners.
 Earlier releases below says how you rebuild releases 1.0 to 2.0 from their commits, and run records are in `runs/`.
 
-| Target | Specification or goal | Release 2.0 (P26) | Release 3.0 (P33) | Source |
-|---|---|---|---|---|
-| Core clock period, both levels | at most 7.407 ns (locked limit); 6.666 ns goal in release 3.0 | 7.407 ns (135 MHz) | 6.666 ns (150.0 MHz) | `signoff` goals (`period_ns`) |
-| Setup at the slow corner, with OCV, both modes | met | tile +0.195 ns, top +0.167 ns | tile +0.515 ns, top +0.058 ns | `signoff` slack |
-| Hold at the fast corner | met | tile +0.047 ns, top +0.051 ns | tile +0.043 ns, top +0.048 ns | `signoff` slack |
-| Flat timing across the tiles, port budgets included | met | met: +0.167 ns setup at slow and +0.051 ns hold at fast between registers, +0.086 ns hold into and +0.290 ns out of the tiles at fast, ports at least +0.305 ns setup (`scan_out`, slow) and +0.086 ns hold (`scan_in`, fast) | met: +0.058 ns setup at slow and +0.046 ns hold at fast between registers, +0.084 ns hold into and +0.256 ns out of the tiles at fast, ports at least +0.766 ns setup (`scan_out`, slow) and +0.051 ns hold (`tx_code`, fast) | `scripts/flat_timing.sh` |
-| Throughput | 8 intervals per cycle; at least 1.20 G channel-intervals per second in release 3.0 | 8.000 intervals per cycle, 1.080 G per second | 8.000 intervals per cycle, 1.200 G per second | bench run `test=workload`, `signoff` goals |
-| Energy a channel-interval at the workload | at most 83.92 pJ in release 3.0 | 83.92 pJ | 76.37 pJ, with the workload at 6.666 ns | `signoff` goals |
-| Power at the workload | at most 100.0 mW since release 2.0 | 90.6 mW: clock 10.7, sequential 9.8, combinational 2.4, tiles and SRAMs 67.7 | 91.7 mW: clock 12.1, sequential 10.9, combinational 2.8, tiles and SRAMs 65.9 | `signoff` power |
-| Tile power | | 16.82 mW | 16.36 mW, its clock tree 5.21 mW | `signoff` power |
-| Latency, read-address register to block output register | at most 16 cycles, identical for every channel and interval | 10 cycles for all 608 output bits | 10 cycles for all 608 output bits | `scripts/latency.tcl` |
-| Stage balance, routed | every lane stage 60% to 100% of the period | lane stages 75.0% to 89.1% (P13, counted from the register output), SRAM read 98.2% | lane stages 81.9% to 86.8% and SRAM read 89.5% of 6.666 ns, counted from the clock pin; tile crossings 22.8% and 32.4% (listed apart) | `scripts/stage_balance.tcl` |
-| Fanout of tile registers after routing | at most 32 sinks | at most 8 | at most 8 | `scripts/routed_fanout.tcl` |
-| Output skew across the 608 output registers | at most 0.5 ns | 0.054 ns slow, 0.036 ns typical, 0.028 ns fast | 0.047 ns slow, 0.028 ns typical, 0.018 ns fast | `scripts/output_skew.sh` |
-| `clk` insertion, mean over the top's registers at slow | at most 2.20 ns | 1.845 ns | 1.883 ns | `scripts/insertion_delay.tcl` |
-| Tile `clk` pin arrivals at slow | equal within 0.05 ns | 0.861 to 0.876 ns | 0.853 to 0.889 ns | `scripts/insertion_delay.tcl` |
-| Tile utilization after routing | 58%, 57.0% to 59.0% accepted | 57.7% | 53.4%, open in `signoff/pending` | `scripts/outline.tcl` |
-| Channels between tiles | at most 30 um | 29.76 um | 29.76 um | `scripts/outline.tcl` |
-| Outline | about 2.5:1, long side east-west; die area at most 528,800 um2 (tile) and 3,592,500 um2 (top) | tile 724.80 x 729.54 um, 528,771 um2; top 2998.08 x 1198.26 um, 3,592,479 um2, 2.50:1 | as release 2.0 | `scripts/outline.tcl`, `signoff` goals |
-| Static IR drop | 1.0% per level | 0.15% top, 0.06% tile | 0.12% top, 0.04% tile | `signoff` ir |
-| DRC, LVS, antennas | clean, no waiver | clean | clean | `signoff` drc, lvs, antenna |
-| Scan | every chain shifts | 21 chains: 16 through the tiles, four of 733 to 735 flops and one of 54 in the top | 21 chains: 16 through the tiles of 430 or 431 flops, four of 733 to 735 flops and one of 54 in the top | `scripts/scan_flush.sh` |
-| Known outputs after reset | no control output unknown | `tx_code`, PREADY, PSLVERR and PRDATA known, MASK0 and MASK1 read 0 | as release 2.0 | `scripts/reset_xcheck.sh` |
-| Locked bench at both levels | every run passes | 12 of 12 runs, eleven at 7.407 ns and the reset traffic run at 12 ns | 12 of 12 runs, nine at 6.666 ns, the reset traffic run at 12 ns, and the collide run and reset sweep at 7.407 ns; those two at 6.666 ns open in `signoff/pending` | `signoff` bench, `scripts/bench_ratio.sh` |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `signoff` coverage |
-| Mutants | `signoff` bars | passed | tile 93.3% (28 of 30), top 93.3%, survivors in `tb/README.rst` | `signoff` mutants |
-| Cells | tile 34,800 and top 18,000 at most | tile 18,875 and top 10,429 logic cells, 85,377 placed cells at both levels | tile 17,072 (1,722 flops) and top 10,429 logic cells, 78,717 placed cells at both levels | `signoff` size |
-| Hold buffers before tile inputs | | 0 of 219 hold buffers | 0 of 236 hold buffers | `scripts/power_breakdown.py` |
+| Target | Specification or goal | Release 2.0 (P26) | Release 3.0 (P33) | Main sources (P35) | Source |
+|---|---|---|---|---|---|
+| Core clock period, both levels | at most 7.407 ns (locked limit); 6.666 ns goal in release 3.0 | 7.407 ns (135 MHz) | 6.666 ns (150.0 MHz) | 6.666 ns (150.0 MHz) | `signoff` goals (`period_ns`) |
+| Setup at the slow corner, with OCV, both modes | met | tile +0.195 ns, top +0.167 ns | tile +0.515 ns, top +0.058 ns | tile +0.556 ns, top +0.103 ns | `signoff` slack |
+| Hold at the fast corner | met | tile +0.047 ns, top +0.051 ns | tile +0.043 ns, top +0.048 ns | tile +0.044 ns, top +0.050 ns | `signoff` slack |
+| Flat timing across the tiles, port budgets included | met | met: +0.167 ns setup at slow and +0.051 ns hold at fast between registers, +0.086 ns hold into and +0.290 ns out of the tiles at fast, ports at least +0.305 ns setup (`scan_out`, slow) and +0.086 ns hold (`scan_in`, fast) | met: +0.058 ns setup at slow and +0.046 ns hold at fast between registers, +0.084 ns hold into and +0.256 ns out of the tiles at fast, ports at least +0.766 ns setup (`scan_out`, slow) and +0.051 ns hold (`tx_code`, fast) | met: +0.103 ns setup at slow and +0.050 ns hold at fast between registers, +0.086 ns hold into and +0.268 ns out of the tiles at fast, ports at least +0.815 ns setup (`scan_out`, slow) and +0.052 ns hold (`tx_code`, fast) | `scripts/flat_timing.sh` |
+| Throughput | 8 intervals per cycle; at least 1.20 G channel-intervals per second in release 3.0 | 8.000 intervals per cycle, 1.080 G per second | 8.000 intervals per cycle, 1.200 G per second | 8.000 intervals per cycle, 1.200 G per second | bench run `test=workload`, `signoff` goals |
+| Energy a channel-interval at the workload | at most 83.92 pJ in release 3.0 | 83.92 pJ | 76.37 pJ, with the workload at 6.666 ns | 80.84 pJ, with the workload at 6.666 ns | `signoff` goals |
+| Power at the workload | at most 100.0 mW since release 2.0 | 90.6 mW: clock 10.7, sequential 9.8, combinational 2.4, tiles and SRAMs 67.7 | 91.7 mW: clock 12.1, sequential 10.9, combinational 2.8, tiles and SRAMs 65.9 | 97.0 mW: clock 12.1, sequential 10.9, combinational 2.8, tiles and SRAMs 71.2 | `signoff` power |
+| Tile power | | 16.82 mW | 16.36 mW, its clock tree 5.21 mW | 17.70 mW, its clock tree 5.42 mW | `signoff` power |
+| Latency, read-address register to block output register | at most 16 cycles, identical for every channel and interval | 10 cycles for all 608 output bits | 10 cycles for all 608 output bits | 10 cycles for all 608 output bits | `scripts/latency.tcl` |
+| Stage balance, routed | every lane stage 60% to 100% of the period | lane stages 75.0% to 89.1% (P13, counted from the register output), SRAM read 98.2% | lane stages 81.9% to 86.8% and SRAM read 89.5% of 6.666 ns, counted from the clock pin; tile crossings 22.8% and 32.4% (listed apart) | lane stages 81.9% to 85.6% and SRAM read 89.1% of 6.666 ns; tile crossings 24.6% and 32.9% | `scripts/stage_balance.tcl` |
+| Fanout of tile registers after routing, through buffers and inverters | at most 32 sinks | at most 8 on a register's own net, the count of that time | 67 sinks, 28 registers over (its tile rebuilt in run P34) | 27 sinks | `scripts/routed_fanout.tcl` |
+| Output skew across the 608 output registers | at most 0.5 ns | 0.054 ns slow, 0.036 ns typical, 0.028 ns fast | 0.047 ns slow, 0.028 ns typical, 0.018 ns fast | 0.043 ns slow, 0.026 ns typical, 0.018 ns fast | `scripts/output_skew.sh` |
+| `clk` insertion, mean over the top's registers at slow | at most 2.20 ns | 1.845 ns | 1.883 ns | 1.884 ns | `scripts/insertion_delay.tcl` |
+| Tile `clk` pin arrivals at slow | equal within 0.05 ns | 0.861 to 0.876 ns | 0.853 to 0.889 ns | 0.860 to 0.889 ns | `scripts/insertion_delay.tcl` |
+| Tile utilization after routing | 58%, 57.0% to 59.0% accepted | 57.7% | 53.4%, open in `signoff/pending` | 56.2%, open in `signoff/pending` | `scripts/tile_utilization.tcl` |
+| Channels between tiles | at most 30 um | 29.76 um | 29.76 um | 29.76 um | `scripts/outline.tcl` |
+| Outline | about 2.5:1, long side east-west; die area at most 528,800 um2 (tile) and 3,592,500 um2 (top) | tile 724.80 x 729.54 um, 528,771 um2; top 2998.08 x 1198.26 um, 3,592,479 um2, 2.50:1 | as release 2.0 | as release 2.0 | `scripts/outline.tcl`, `signoff` goals |
+| Static IR drop | 1.0% per level | 0.15% top, 0.06% tile | 0.12% top, 0.04% tile | 0.12% top, 0.07% tile | `signoff` ir |
+| DRC, LVS, antennas | clean, no waiver | clean | clean | clean | `signoff` drc, lvs, antenna |
+| Scan | every chain shifts | 21 chains: 16 through the tiles, four of 733 to 735 flops and one of 54 in the top | 21 chains: 16 through the tiles of 430 or 431 flops, four of 733 to 735 flops and one of 54 in the top | 21 chains: 16 through the tiles of 470 or 471 flops, four of 733 to 735 flops and one of 54 in the top | `scripts/scan_flush.sh` |
+| Known outputs after reset | no control output unknown | `tx_code`, PREADY, PSLVERR and PRDATA known, MASK0 and MASK1 read 0 | as release 2.0 | as release 2.0 | `scripts/reset_xcheck.sh` |
+| Locked bench at both levels | every run passes | 12 of 12 runs, eleven at 7.407 ns and the reset traffic run at 12 ns | 12 of 12 runs, nine at 6.666 ns, the reset traffic run at 12 ns, and the collide run and reset sweep at 7.407 ns; those two at 6.666 ns open in `signoff/pending` | 12 of 12 runs at the periods of release 3.0; at 6.666 ns the collide run and reset sweep show no compare error and stop at their watchdog, open in `signoff/pending` | `signoff` bench, `scripts/bench_ratio.sh`, `scripts/bench_watchdog.sh` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` coverage |
+| Mutants | `signoff` bars | passed | tile 93.3% (28 of 30), top 93.3%, survivors in `tb/README.rst` | tile 93.3%, top 93.3%, survivors in `tb/README.rst` | `signoff` mutants |
+| Cells | tile 34,800 and top 18,000 at most | tile 18,875 and top 10,429 logic cells, 85,377 placed cells at both levels | tile 17,072 (1,722 flops) and top 10,429 logic cells, 78,717 placed cells at both levels | tile 17,556 (1,882 flops) and top 10,429 logic cells, 80,653 placed cells at both levels | `signoff` size |
+| Hold buffers before tile inputs | | 0 of 219 hold buffers | 0 of 236 hold buffers | 0 of 238 hold buffers | `scripts/power_breakdown.py` |
 
 ## State
 
-Release 3.0 is signed off at both levels by the `signoff` command: both pass a whole `signoff run` in both modes at every corner at 6.666 ns, with the period, throughput, energy and power goals met (run P33, from an empty `build/`).
+The main sources are signed off at both levels by the `signoff` command: both pass a whole `signoff run` in both modes at every corner at 6.666 ns, with the period, throughput, energy and power goals met (run P35, from an empty `build/`).
+They build release 3.0 with the tile's widely used selects replicated, so that no tile register drives more than 32 sinks counted through buffers and inverters (specification, Register replication), and with the own checks split so that a row of `signoff/pending` leaves open only the miss that it names.
 The run as a whole ended `SIGN-OFF OPEN`, because two own checks are open and listed in `signoff/pending` with their figures and causes:
-- `bench_ratio`: the locked bench's collide run and reset sweep do not finish at 6.666 ns, since its write alignment waits thousands of cycles for the `pclk` phase when `clk` is a third of `pclk`; the design's bench runs them at 7.407 ns, where they pass;
-- `outline`: the routed tile fills 53.4% of its frozen core, under the band of 57.0% to 59.0%, because the lane retiming took about 12,800 um2 of logic and the smaller clock tree about 6,000 um2 of buffers out of it.
-Every other own check passes on the same build, the clock insertion, output skew, latency and flat timing among them, and `make handoff` handed both levels off with those two items in each level's `open_items.txt`.
-It takes 91.7 mW at the workload recorded at 6.666 ns, 76.37 pJ a channel-interval against release 2.0's 83.92 pJ, and its tile 16.36 mW against 16.82 mW at 135 MHz (runs P33 and P30).
+- `bench_watchdog`: the locked bench's collide run and reset sweep do not finish at 6.666 ns, since its write alignment waits thousands of cycles for the `pclk` phase when `clk` is a third of `pclk`; they show no compare error before the stop (`scripts/bench_ratio.sh`), and the design's bench runs them at 7.407 ns, where they pass;
+- `tile_utilization`: the routed tile fills 56.2% of its frozen core, under the band of 57.0% to 59.0%, because the lane retiming took about 12,800 um2 of logic and the smaller clock tree about 6,000 um2 of buffers out of it, of which the replicated selects put about 14,300 um2 back.
+Every other own check passes on the same build, the routed fanout, clock insertion, output skew, latency and flat timing among them, and `make handoff` handed both levels off with the utilization row in the tile's `open_items.txt` and both rows in the top's.
+It takes 97.0 mW at the workload recorded at 6.666 ns, 80.84 pJ a channel-interval, and its tile 17.70 mW, where release 3.0 took 91.7 mW, 76.37 pJ and 16.36 mW (runs P35 and P33): the kept copies add about 160 flops a tile, clocked every cycle.
+
+Release 3.0 is signed off in run P33 at commit 255806a (Release 3.0), but its tile breaks the fanout limit, which the check of that time could not see: 28 of its registers drive 33 to 67 sinks (run P34).
 
 Since commit a500415 the main sources hold release 1.1's function, with the mask folded into the RTL, bench, reference model and cases, and since release 3.0 they build release 3.0.
 The mask faults are in `tb/faults/`, and the top's sign-off configuration plants them together with two faults in the configuration clock gates.
@@ -71,10 +75,14 @@ The top's timing ECO routes only the nets that it changes and the eight trunk an
 A stage is redone only when the content of its inputs changes (run P9).
 
 Weaknesses that remain are listed where they belong:
-- the locked bench's collide run and reset sweep overrun their watchdog at 6.666 ns, since its write alignment waits thousands of cycles for the `pclk` phase at a `clk` of a third of `pclk`, so the design's bench runs them at 7.407 ns and `scripts/bench_ratio.sh` runs them at 6.666 ns, open in `signoff/pending` (run P27);
-- the routed tile fills 53.4% of its frozen core, under the band of 57% to 59% that the outline was sized for, because the lane retiming and the smaller clock tree took cells out; open in `signoff/pending` (runs P30, P31 and P33);
+- the locked bench's collide run and reset sweep overrun their watchdog at 6.666 ns, since its write alignment waits thousands of cycles for the `pclk` phase at a `clk` of a third of `pclk`, so the design's bench runs them at 7.407 ns, `scripts/bench_ratio.sh` runs them at 6.666 ns and fails on any error but that stop, and `scripts/bench_watchdog.sh` fails on the stop, which is open in `signoff/pending` (run P27);
+- the locked bench holds `preset_n` low for the longer of 4 `pclk` and 4 `clk` cycles, shorter than its minimum of 12 `clk` cycles at any `clk` period above 6.667 ns, so no run checks the case that the minimum guards against (`tb/README.rst`);
+- the routed tile fills 56.2% of its frozen core, under the band of 57% to 59% that the outline was sized for, because the lane retiming and the smaller clock tree took cells out; open in `signoff/pending` (runs P30, P31 and P35);
+- the kept copies of the tile's selects cost about 1.3 mW a tile and 4.5 pJ a channel-interval, since they are clocked every cycle (run P35);
+- the kept register check reads two equal bits of one kept cell that synthesis merged as constant bits that it removed, so a copy must be a register of its own to be checked (run P34);
+- the top's detailed route meets the antenna check on `net4530`, into four gates of the register file, only in its third repair round (runs P33 and P35) and missed it after three in runs P32 and P34, because the router joins the repair's diodes to that net above the gate's long Metal2 run; routing the net again inside the stage did not help (run P34);
 - the top's leaf trees stay almost all `sg13g2_buf_8` (869 of 901 builder buffers, 10.2 mW), since the builder took the `sg13g2_buf_4` cluster buffer for only 32 leaves, and the cause was not investigated (run P33);
-- the channel selects of the register file launch the top's worst setup path (+0.058 ns at slow), to the APOD read gather, through weak gates on long wires that the repair left as they were (run P33);
+- the channel selects of the register file launch the top's worst setup path (+0.103 ns at slow, +0.058 ns in release 3.0), to the APOD read gather, through weak gates on long wires that the repair left as they were (runs P33 and P35);
 - the sequencer's carrier address path (`lane_count_q` to `carrier_low_q`) closes by sizing, not at its cause, since selecting a slot's delay a cycle ahead would need a new argument that a DELAY written in the strobe-accept cycle still reaches that firing (run P28);
 - the mutants that no test reaches, with their reasons, in `tb/README.rst`, among them two in the level search's new compare module that a directed case did not reach;
 - the faults found in the plan and in the first sign-off runs, in `doc/design_review.rst`;
@@ -89,6 +97,20 @@ Weaknesses that remain are listed where they belong:
 - the hand-off SDCs give each port budget's reference as a register pin of the netlist, so a timer that reads only the timing views must take the mean arrival from each file's header; the typical-corner SDCs are compared with sign-off's constraints but not timed (run P10);
 - no capture-mode timing is signed off, and `scan_en` and `scan_mode` are untimed constants, so they must change only with both clocks stopped (`doc/integration.rst`).
 
+## Since release 3.0
+
+The main sources hold release 3.0's function, pins, outline and cycle timing, signed off again in run P35 at commit 74929db.
+What changed:
+- the routed fanout check counts the sinks that a register reaches through buffers and inverters, where it had counted only the pins on its own net, which repair holds to the Liberty limit of 8 (run P34);
+- the selects that broke the limit have kept copies, each for its own group of loads: the comparisons by which each level search picks its steps, the Booth negate selects of the scale stage and the remainder signs of the bounds stage and divider stage 3 (specification, Register replication), which take the largest count from 67 to 27 sinks;
+- the tile utilization band has a script and key of its own (`scripts/tile_utilization.tcl`, `tile_utilization`) apart from the channels and aspect ratio of `scripts/outline.tcl`, and `scripts/bench_watchdog.sh` judges the locked bench's watchdog stops apart from the compare errors that `scripts/bench_ratio.sh` fails on;
+- an own check of one item exits 3 when it ran and only that item missed, and only that exit under a key of `signoff/pending` leaves the sign-off open, where any other failing exit fails it (`scripts/signoff.sh`), and the hand-off requires one verdict line for each own check;
+- the interface description and integration notes give `preset_n`'s minimum low time as 4 `pclk` and 12 `clk` cycles, and the reset check holds it that long.
+The first layout run of the replicated selects is run P34, which stopped at the top's detailed route on an antenna net; its commit 77645ae still kept the divider's remainders whole.
+`make signoff` from an empty `build/` took 150 minutes on 6 threads in run P35, beside other runs on the same machine, and `make handoff` handed both levels off after it (`HANDOFF PASS`).
+The commits after 74929db change only documents, run records, the recorded figures and the text of the `tile_utilization` row in `signoff/pending`, and none of them changes a layout or a verdict of `make signoff`.
+Open: the two items of `signoff/pending` and the weaknesses listed under State.
+
 ## Release 3.0
 
 Release 3.0 is the 150 MHz speed grade, run P33 at commit 255806a: the same block closed with `clk` at 6.666 ns, with the function, register map, pins, outline and cycle timing of release 2.0 (latency 10 edges, `FIRE_TO_CODE` 29).
@@ -101,9 +123,9 @@ What changed:
 - each tile chain's `scan_out` port stands above its tile pin;
 - the stage balance check counts from the launching clock pin, as it states, where it had counted from the register's output.
 The release notes (`doc/release_notes.rst`) and the integration notes (`doc/integration.rst`, Release 3.0) give its figures and what changes for the chip team.
-The commits after 255806a change only documents, run records, the text of the `outline` row in `signoff/pending`, and the power breakdown and picture scripts, and none of them changes a layout or a verdict of `make signoff`.
-`make signoff` from an empty `build/` took 83 minutes on 8 threads in run P33, and `make handoff` handed both levels off after it (`HANDOFF PASS`), with the two open items in each level's `open_items.txt` after it.
-Open: the two items of `signoff/pending` and the weaknesses listed under State.
+`make signoff` from an empty `build/` took 83 minutes on 8 threads in run P33, and `make handoff` handed both levels off after it (`HANDOFF PASS`), with the two open items in the top's `open_items.txt` and the utilization item in the tile's.
+Its tile breaks the fanout limit (run P34), which the main sources meet since (Since release 3.0).
+Open: the fanout of 28 tile registers, the two items of `signoff/pending` of that time and the weaknesses listed under State.
 
 ```
 make signoff      # both levels' layouts and views, then signoff run at each level and the own checks
@@ -208,12 +230,12 @@ Open: no sign-off item; the weaknesses listed under State.
 
 The RTL is frozen at commit 54dcaf0.
 After the freeze every RTL change needs a reason from a report, a review or a failing test.
-Three changes have come since: the fold of release 1.1's transmit channel mask (commit a500415), the clock gates of the configuration registers for release 2.0 (commit 76c3d1b), whose reason is the 4.9 mW that run P21 found in those registers, and the lane retiming of release 3.0 (commit ad1e4a3), whose reason is the miss of lane stages 5 and 6 at 6.666 ns (run P27).
+Four changes have come since: the fold of release 1.1's transmit channel mask (commit a500415), the clock gates of the configuration registers for release 2.0 (commit 76c3d1b), whose reason is the 4.9 mW that run P21 found in those registers, the lane retiming of release 3.0 (commit ad1e4a3), whose reason is the miss of lane stages 5 and 6 at 6.666 ns (run P27), and the replicated selects of the tile (commits 0a56149 and 2f5e60f), whose reason is the 28 tile registers over the fanout limit once their sinks are counted through buffers and inverters (run P34).
 The outline, frozen with it and laid out as fixed numbers by the floorplan stages, is:
 
 | Item | Size |
 |---|---|
-| Tile | 724.80 x 729.54 um (528,771 um2), 57.7% utilization after routing in release 2.0 and 53.4% in release 3.0 |
+| Tile | 724.80 x 729.54 um (528,771 um2), 57.7% utilization after routing in release 2.0, 53.4% in release 3.0 and 56.2% in the main sources (run P35) |
 | Channels between tiles | 29.76 um |
 | Die | 2998.08 x 1198.26 um (3,592,480 um2) |
 | Aspect ratio | 2.50:1, long side east-west |
@@ -248,6 +270,7 @@ This runs `scripts/ci.sh`, which stops at the first failure:
 
 - `signoff run --only lock,design,bench,mutants,coverage` on both levels, whose bench runs include the mask tests, with the top's extra testbench `tb/gating` in its coverage and mutants;
 - the reference model's own tests (`model/test_model.py`);
+- the verdicts that `scripts/signoff.sh` gives own checks by their exits and `signoff/pending` (`scripts/test_pending.sh`), and the bench ratio and watchdog checks on crafted bench logs (`scripts/test_bench_ratio.sh`);
 - the register file's load check of the configuration clock gates (`make regfile-check`);
 - the ready-time proof (`make formal`);
 - the tile's flow through detailed placement with its constraint, placement and supply checks in both modes (`make ci-place`);
