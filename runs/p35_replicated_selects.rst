@@ -70,4 +70,4 @@ The worst paths of both levels at both corners are in ``runs/paths``.
 
 The tile's mutation run left 2 and 20 in the compare module, the two that run P33 numbered 2 and 22 and the testbench description discusses, and 91, 92, 93, 101 and 106 in its control draw; the top's left 7, 27, 99 and 105, where run P33 numbered the start-bound mutant 24.
 ``make handoff`` ended ``HANDOFF PASS``, with the utilization row in the tile's ``open_items.txt`` and both rows in the top's, in the words that ``signoff/pending`` had at commit 74929db, which still gave release 3.0's 53.4%; the row has given 56.2% since.
-After the run, the own checks' tests were run on copies of its databases, and each caught every spoiled input: ``scripts/test_routed_fanout.sh`` and ``scripts/test_tile_utilization.sh`` on the tile, and ``scripts/test_outline.sh`` on the top.
+After the run, the own checks' tests were run on copies of its databases, and each caught every spoiled input: ``scripts/test_routed_fanout.sh`` and ``scripts/test_tile_utilization.sh`` on the tile, ``scripts/test_outline.sh`` on the top, and ``scripts/test_handoff.sh`` on the hand-off, whose new cases of a listed check that failed and of a check with two verdict lines fail as they should.
