@@ -1129,7 +1129,7 @@ module txpwm_tb;
       real core_low_ns;
       real apb_low_ns;
       core_low_ns = larger(8.0 * clk_period_ns, 4.0 * pclk_period_ns) + core_extra_ns;
-      apb_low_ns = larger(4.0 * pclk_period_ns, 4.0 * clk_period_ns) + apb_extra_ns;
+      apb_low_ns = larger(4.0 * pclk_period_ns, 12.0 * clk_period_ns) + apb_extra_ns;
       if (core) begin
         core_reset_time = $realtime;
         rst_n = 1'b0;
