@@ -14,9 +14,10 @@ Views
 
 ``make signoff`` builds both levels from the repository and the installed tools and runs their sign-off.
 ``make handoff`` then takes the views of the signed-off build, exports the constraints, checks their timing against sign-off and copies everything to ``build/handoff/LEVEL/``, and it stops if sign-off did not pass.
-The views of the main sources come from run P35, in which the tile holds the kept copies of its replicated selects (specification, Register replication), and those of release 3.0 from its commit 255806a (run P33).
+The views of the main sources come from the layouts of run P35, in which the tile holds the kept copies of its replicated selects (specification, Register replication), and those of release 3.0 from its commit 255806a (run P33).
+The main sources' views were handed off again after run P36, which signed the same layouts off with the bench as it is locked now.
 Those of the earlier releases come from a checkout of their release commits, 88f7cd5 for release 1.0, 4d89ce1 for release 1.1 and dc3ceab for release 2.0, and the README (Earlier releases) gives the commands.
-Sign-off at the commits of releases 1.0 and 1.1 now fails its lock check, because the locked testbench is the one that the main sources hold since the mask was folded in, so ``make handoff`` there stops; at release 2.0's commit the lock check passes.
+Sign-off at every release commit now fails its lock check, because the locked testbench is the main sources' own, which holds ``preset_n`` low for its minimum of 4 ``pclk`` and 12 ``clk`` cycles, so ``make handoff`` there stops (README, Earlier releases).
 You integrate the top, ``txpwm``.
 The tile's folder, ``build/handoff/txpwm_tile/``, holds the same views of ``txpwm_tile``, which you need only to analyze the top flat or to run LVS from netlists, since the top's netlist instantiates the tile four times.
 

@@ -6,7 +6,7 @@ Release 3.0
 
 Release 3.0 is the 150 MHz speed grade: release 2.0's block closed with ``clk`` at 6.666 ns (150.0 MHz) where release 2.0 was closed at 7.407 ns.
 The function, register map, pins, outline and cycle timing are release 2.0's, with latency 10 and ``FIRE_TO_CODE`` 29, so a chip clocking the block at 135 MHz sees no difference in cycles.
-The locked testbench passes unchanged at both levels, two of its runs at 7.407 ns (open items below).
+The testbench of its commit, the locked one of that time, passes at both levels, two of its runs at 7.407 ns (open items below).
 
 What changes:
 

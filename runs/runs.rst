@@ -491,3 +491,15 @@ The record of each run is in the file that the last column names.
      - 17,556 (tile, 1,882 flops), 10,429 (top) logic cells; 80,653 placed cells at both levels
      - 56.2% (tile), 45.0% of rows (top)
      - ``p35_replicated_selects.rst``
+   * - P36
+     - 761f24b
+     - all
+     - ``make signoff`` on 8 threads from a clean checkout with a copy of run P35's ``build/``, no stage rebuilt: the bench as locked, with ``preset_n`` held for the longer of 4 ``pclk`` and 12 ``clk`` cycles, passes every run on the RTL and both netlists at both levels; both levels SIGNOFF PASS with the figures of run P35, ``tile_utilization`` and ``bench_watchdog`` open, ``SIGN-OFF OPEN``; ``make handoff`` after it
+     - +0.556 (tile), +0.103 (top)
+     - 0
+     - +0.044 (tile), +0.050 (top)
+     - 0
+     - 0
+     - as P35
+     - as P35
+     - ``p36_locked_bench_reset.rst``

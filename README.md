@@ -17,6 +17,7 @@ The second picture shows the top's `clk` distribution of release 3.0 (run P33): 
 ## Targets and results
 
 Figures of the main sources come from run P35: `SIGNOFF_RECORD=1 SIGNOFF_RUN=P35 make signoff` on 6 threads from a clean checkout of commit 74929db with an empty `build/`, which built both levels from the RTL, ran `signoff run` at both levels and the own checks, and ended `SIGN-OFF OPEN`: both levels at SIGNOFF PASS with every goal met, and every own check passing but the two that `signoff/pending` lists.
+Run P36, `SIGNOFF_RUN=P36 make signoff` on 8 threads at commit 761f24b on a copy of P35's build, in which no stage was rebuilt, ran `signoff run` at both levels and the own checks again with the bench as it is locked now, and ended in the same way with P35's figures.
 Figures of release 3.0 come from run P33, the same command on 8 threads at commit 255806a, which ended `SIGN-OFF OPEN` in the same way.
 Figures of release 2.0 come from run P26, the same command at commit f534afd, which ended `SIGN-OFF PASS` at 135 MHz.
 Timing is sign-off's, with extracted parasitics, 5% OCV and the kit's slow (1.08 V, 125 C) and fast corners.
@@ -45,7 +46,7 @@ Earlier releases below says how you rebuild releases 1.0 to 2.0 from their commi
 | DRC, LVS, antennas | clean, no waiver | clean | clean | clean | `signoff` drc, lvs, antenna |
 | Scan | every chain shifts | 21 chains: 16 through the tiles, four of 733 to 735 flops and one of 54 in the top | 21 chains: 16 through the tiles of 430 or 431 flops, four of 733 to 735 flops and one of 54 in the top | 21 chains: 16 through the tiles of 470 or 471 flops, four of 733 to 735 flops and one of 54 in the top | `scripts/scan_flush.sh` |
 | Known outputs after reset | no control output unknown | `tx_code`, PREADY, PSLVERR and PRDATA known, MASK0 and MASK1 read 0 | as release 2.0 | as release 2.0 | `scripts/reset_xcheck.sh` |
-| Locked bench at both levels | every run passes | 12 of 12 runs, eleven at 7.407 ns and the reset traffic run at 12 ns | 12 of 12 runs, nine at 6.666 ns, the reset traffic run at 12 ns, and the collide run and reset sweep at 7.407 ns; those two at 6.666 ns open in `signoff/pending` | 12 of 12 runs at the periods of release 3.0; at 6.666 ns the collide run and reset sweep show no compare error and stop at their watchdog, open in `signoff/pending` | `signoff` bench, `scripts/bench_ratio.sh`, `scripts/bench_watchdog.sh` |
+| Locked bench at both levels | every run passes | 12 of 12 runs, eleven at 7.407 ns and the reset traffic run at 12 ns | 12 of 12 runs, nine at 6.666 ns, the reset traffic run at 12 ns, and the collide run and reset sweep at 7.407 ns; those two at 6.666 ns open in `signoff/pending` | 12 of 12 runs at the periods of release 3.0, on the RTL and on both netlists, with `preset_n` held for its minimum (run P36); at 6.666 ns the collide run and reset sweep show no compare error and stop at their watchdog, open in `signoff/pending` | `signoff` bench, `scripts/bench_ratio.sh`, `scripts/bench_watchdog.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` coverage |
 | Mutants | `signoff` bars | passed | tile 93.3% (28 of 30), top 93.3%, survivors in `tb/README.rst` | tile 93.3%, top 93.3%, survivors in `tb/README.rst` | `signoff` mutants |
 | Cells | tile 34,800 and top 18,000 at most | tile 18,875 and top 10,429 logic cells, 85,377 placed cells at both levels | tile 17,072 (1,722 flops) and top 10,429 logic cells, 78,717 placed cells at both levels | tile 17,556 (1,882 flops) and top 10,429 logic cells, 80,653 placed cells at both levels | `signoff` size |
@@ -53,7 +54,7 @@ Earlier releases below says how you rebuild releases 1.0 to 2.0 from their commi
 
 ## State
 
-The main sources are signed off at both levels by the `signoff` command: both pass a whole `signoff run` in both modes at every corner at 6.666 ns, with the period, throughput, energy and power goals met (run P35, from an empty `build/`).
+The main sources are signed off at both levels by the `signoff` command: both pass a whole `signoff run` in both modes at every corner at 6.666 ns, with the period, throughput, energy and power goals met (run P35, from an empty `build/`, and run P36 on its layouts with the bench as it is locked now).
 They build release 3.0 with the tile's widely used selects replicated, so that no tile register drives more than 32 sinks counted through buffers and inverters (specification, Register replication), and with the own checks split so that a row of `signoff/pending` leaves open only the miss that it names.
 The run as a whole ended `SIGN-OFF OPEN`, because two own checks are open and listed in `signoff/pending` with their figures and causes:
 - `bench_watchdog`: the locked bench's collide run and reset sweep do not finish at 6.666 ns, since its write alignment waits thousands of cycles for the `pclk` phase when `clk` is a third of `pclk`; they show no compare error before the stop (`scripts/bench_ratio.sh`), and the design's bench runs them at 7.407 ns, where they pass;
@@ -65,7 +66,7 @@ Release 3.0 is signed off in run P33 at commit 255806a (Release 3.0), but its ti
 
 Since commit a500415 the main sources hold release 1.1's function, with the mask folded into the RTL, bench, reference model and cases, and since release 3.0 they build release 3.0.
 The mask faults are in `tb/faults/`, and the top's sign-off configuration plants them together with two faults in the configuration clock gates.
-The lock check passes on the main sources, since the locked bench and cases are release 2.0's, which equal release 1.1's.
+The lock check passes on the main sources, whose bench and cases are the locked files: the bench holds `preset_n` low for the longer of 4 `pclk` and 12 `clk` cycles, its minimum (Tethys-TXPWM interface, Resets), and the cases are release 2.0's. At every release commit the lock check now fails (Earlier releases).
 
 Releases 1.0, 1.1 and 2.0 are signed off (runs P13, P20 and P26), each at its own commit (Earlier releases).
 
@@ -76,7 +77,6 @@ A stage is redone only when the content of its inputs changes (run P9).
 
 Weaknesses that remain are listed where they belong:
 - the locked bench's collide run and reset sweep overrun their watchdog at 6.666 ns, since its write alignment waits thousands of cycles for the `pclk` phase at a `clk` of a third of `pclk`, so the design's bench runs them at 7.407 ns, `scripts/bench_ratio.sh` runs them at 6.666 ns and fails on any error but that stop, and `scripts/bench_watchdog.sh` fails on the stop, which is open in `signoff/pending` (run P27);
-- the locked bench holds `preset_n` low for the longer of 4 `pclk` and 4 `clk` cycles, shorter than its minimum of 12 `clk` cycles at any `clk` period above 6.667 ns, so no run checks the case that the minimum guards against (`tb/README.rst`);
 - the routed tile fills 56.2% of its frozen core, under the band of 57% to 59% that the outline was sized for, because the lane retiming and the smaller clock tree took cells out; open in `signoff/pending` (runs P30, P31 and P35);
 - the kept copies of the tile's selects cost about 1.3 mW a tile and 4.5 pJ a channel-interval, since they are clocked every cycle (run P35);
 - the kept register check reads two equal bits of one kept cell that synthesis merged as constant bits that it removed, so a copy must be a register of its own to be checked (run P34);
@@ -105,10 +105,11 @@ What changed:
 - the selects that broke the limit have kept copies, each for its own group of loads: the comparisons by which each level search picks its steps, the Booth negate selects of the scale stage and the remainder signs of the bounds stage and divider stage 3 (specification, Register replication), which take the largest count from 67 to 27 sinks;
 - the tile utilization band has a script and key of its own (`scripts/tile_utilization.tcl`, `tile_utilization`) apart from the channels and aspect ratio of `scripts/outline.tcl`, and `scripts/bench_watchdog.sh` judges the locked bench's watchdog stops apart from the compare errors that `scripts/bench_ratio.sh` fails on;
 - an own check of one item exits 3 when it ran and only that item missed, and only that exit under a key of `signoff/pending` leaves the sign-off open, where any other failing exit fails it (`scripts/signoff.sh`), and the hand-off requires one verdict line for each own check;
-- the interface description and integration notes give `preset_n`'s minimum low time as 4 `pclk` and 12 `clk` cycles, and the reset check holds it that long.
+- the interface description and integration notes give `preset_n`'s minimum low time as 4 `pclk` and 12 `clk` cycles, and the reset check and the bench hold it that long.
 The first layout run of the replicated selects is run P34, which stopped at the top's detailed route on an antenna net; its commit 77645ae still kept the divider's remainders whole.
 `make signoff` from an empty `build/` took 150 minutes on 6 threads in run P35, beside other runs on the same machine, and `make handoff` handed both levels off after it (`HANDOFF PASS`).
-The commits after 74929db change only documents, run records, the recorded figures and the text of the `tile_utilization` row in `signoff/pending`, and none of them changes a layout or a verdict of `make signoff`.
+Of the commits after 74929db, 761f24b gives the bench the locked `preset_n` hold, which no layout stage reads, and run P36 signed both levels off again with it on P35's layouts; the others change only documents, run records, the recorded figures and the text of the `tile_utilization` row in `signoff/pending`.
+None of them changes a layout.
 Open: the two items of `signoff/pending` and the weaknesses listed under State.
 
 ## Release 3.0
@@ -125,6 +126,7 @@ What changed:
 The release notes (`doc/release_notes.rst`) and the integration notes (`doc/integration.rst`, Release 3.0) give its figures and what changes for the chip team.
 `make signoff` from an empty `build/` took 83 minutes on 8 threads in run P33, and `make handoff` handed both levels off after it (`HANDOFF PASS`), with the two open items in the top's `open_items.txt` and the utilization item in the tile's.
 Its tile breaks the fanout limit (run P34), which the main sources meet since (Since release 3.0).
+A `signoff run` at 255806a now fails its lock check, since the locked bench holds `preset_n` longer than its bench does (Earlier releases).
 Open: the fanout of 28 tile registers, the two items of `signoff/pending` of that time and the weaknesses listed under State.
 
 ```
@@ -139,7 +141,7 @@ Release 2.0 is the design signed off in run P26 at commit f534afd, built from th
 It holds the configuration registers behind clock gates (specification, Clock gates of the register file), the designed clock distribution of the top (specification, Clock distribution of the top), release 1.0's tile, and the extra testbench and faults of the gates.
 The breakdown of release 1.1's power by unit that these changes follow is run P21, the trials and faults on the way are runs P22 to P25, and the release notes (`doc/release_notes.rst`) and integration notes (`doc/integration.rst`, Release 2.0) give its figures and what changes for the chip team.
 `make signoff` from an empty `build/` took 82 minutes on 8 threads in run P26 (80 minutes in run P25), and `make handoff` handed both levels off after it.
-Its files are at commit dc3ceab, and Earlier releases gives the commands that rebuild and hand it off.
+Its files are at commit dc3ceab, and Earlier releases gives the commands that rebuild and hand it off, and why its sign-off there now fails the lock check.
 Open at release 2.0: the SRAM read at 98.2% of the period, the registers behind the register file's gates clocked up to 0.8 ns late, and leaf trees of `sg13g2_buf_8` only, all three taken up by release 3.0.
 
 ## Earlier releases
@@ -183,19 +185,20 @@ At 4d89ce1 `make signoff` also makes the targets of `make mask-final` (the patch
 A new worktree has an empty `build/`, so either command rebuilds every stage from the RTL.
 
 `signoff lock`, and the `lock` check of every `signoff run`, compares the checkout with the locked files: the limits of both levels, the bench `tb/txpwm_tb.sv` with its pending list, and the cases in `tests/cases/`.
-The locked bench and cases are now release 2.0's, which equal release 1.1's as the main sources hold them, so the check passes at release 2.0's commit and fails at the two earlier ones.
-`signoff lock` in a worktree of dc3ceab beside the main checkout gave `LOCK PASS` (0 of 23 locked files missing or changed, 0 pending rows off the locked list), and so did one of f534afd; `make signoff` and `make handoff` were not run there, and they rebuild release 2.0 at its own period of 7.407 ns, which the locked limits still allow.
-At the two earlier commits:
+The locked bench is the main sources' bench, which holds `preset_n` low for the longer of 4 `pclk` and 12 `clk` cycles, and the locked cases are release 2.0's, which equal release 1.1's as the main sources hold them.
+The check therefore fails at every release commit:
 
 | Release | `signoff lock` in a worktree of its commit | Why |
 |---|---|---|
 | 1.0 | `LOCK FAIL` on `tb/txpwm_tb.sv`, `tests/cases/README.rst` and `tests/cases/mask_alternate.hex` | Release 1.0 has no mask, so its bench has no mask tests and its cases have no `mask_alternate.hex`. |
-| 1.1 | `LOCK FAIL` on the same three files | At 4d89ce1 release 1.1's bench and cases stand only in `eco/mask/mask.patch`, which `make` applies to the copy in `build/txpwm_mask/src`, while the checkout keeps release 1.0's. A copy patched by hand from the same patch passes the lock check. |
+| 1.1 | `LOCK FAIL` on the same three files | At 4d89ce1 release 1.1's bench and cases stand only in `eco/mask/mask.patch`, which `make` applies to the copy in `build/txpwm_mask/src`, while the checkout keeps release 1.0's. |
+| 2.0 | `LOCK FAIL` on `tb/txpwm_tb.sv`, at dc3ceab and at f534afd | Its bench holds `preset_n` low for the longer of 4 `pclk` and 4 `clk` cycles; the locked bench differs from it in that line only. |
+| 3.0 | `LOCK FAIL` on `tb/txpwm_tb.sv`, at 255806a | As release 2.0. |
 
-`signoff run --only lock` fails in the same way at both commits.
-Runs P13, P14 and P20 passed the lock check as it stood then, when the locked bench and cases were release 1.0's.
-Since every `signoff run` at those commits fails its lock check, `make signoff` there cannot end with `SIGN-OFF PASS` now, and `make handoff`, which hands off only a build that did, will refuse the build.
-Neither command has been run at those commits since the fold.
+`signoff run --only lock` fails in the same way at 88f7cd5, 4d89ce1, dc3ceab and 255806a.
+Runs P13, P14 and P20 passed the lock check as it stood then, when the locked bench and cases were release 1.0's, and runs P26, P33 and P35 when they were release 2.0's.
+Since every `signoff run` at a release commit fails its lock check, `make signoff` there cannot end with `SIGN-OFF PASS` now, and `make handoff`, which hands off only a build that did, will refuse the build.
+Neither command has been run at those commits since the lock changed.
 Make the worktree beside the main checkout, as the commands above do, because in a folder elsewhere `signoff lock` finds no locked files and reports `LOCK N/A` without comparing anything.
 
 ## Release 1.0
@@ -204,7 +207,7 @@ Release 1.0 is the design signed off in run P13 at commit 7996fa1, with the RTL 
 Run P14 signed off the release commit 88f7cd5 again with sign-off's release bars, on P13's build, which none of the later changes touched, and its figures equal P13's.
 Under the release bars sign-off's DRC leaves out the kit's extra rules for a design of over 10,000 cells, so the full deck of 862 rules on these GDS files comes from P13.
 The release notes (`doc/release_notes.rst`) list what it holds, its figures and its known limits, and `doc/integration.rst` is the chip team's guide to the hand-off views.
-Earlier releases gives the commands that rebuild and hand it off.
+Earlier releases gives the commands that rebuild and hand it off, and why its sign-off there now fails the lock check.
 
 `make signoff` writes its verdicts to `build/signoff/summary.txt`.
 From an empty `build/` it took 74 minutes on 8 threads in run P6 and 125 minutes in run P11 on a machine shared with other jobs; run P13, which kept the build of run P12 and redid its stages from routing on, took 83 minutes.
@@ -223,7 +226,7 @@ The ECO was made in run P19 and signed off in run P20 at commit b84e37b (`SIGN-O
 The picture `runs/pictures/txpwm_mask_routed.png` (run P19) marks the cells it added, antenna diodes included.
 The release notes give its figures, and `doc/integration.rst` (Release 1.1) what changes for the chip team.
 The ECO's held route took 28 minutes on 8 threads in run P19, and the ECO'd top's `signoff run` 22 minutes in run P20.
-Earlier releases gives the commands that rebuild and hand it off.
+Earlier releases gives the commands that rebuild and hand it off, and why its sign-off there now fails the lock check.
 Open: no sign-off item; the weaknesses listed under State.
 
 ## RTL freeze
